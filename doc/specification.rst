@@ -1,0 +1,391 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst    Karri-MEQ specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+==========================
+Karri-MEQ Specification
+==========================
+
+1. Design
+=========
+
+Karri-MEQ is one slice of the receive equalizer of a 135 GBd coherent DSP. Every
+core clock it takes one beat of eight T/2-spaced samples on each of the four real
+rails (XI, XQ, YI, YQ, 6 bits each) and returns one beat of four equalized symbols
+(8 bits per real component), with no stalls. The equalizer is a 4x4 real widely
+linear FIR whose taps are first estimated from a training block by
+cross-correlation and then tracked by an LMS loop on pilot symbols. The slice also
+forwards the transmit path's 512-bit bus through two register stages.
+
+The slice is built in ASAP7 as three levels, hardened bottom-up. The levels are
+listed below. Their names and instance names are used by the sign-off
+configurations, the constraints and the flow scripts.
+
+.. table:: Levels
+
+   ========== ====================== ================================================ ==============
+   Level      Instances              Contents                                         Planned cells
+   ========== ====================== ================================================ ==============
+   meq_lane   u_lane0 .. u_lane3     FIR bank, adder trees, pilot error, LMS update,  64,000 each
+                                     tap shadow
+   meq_corr   u_corr                 training capture, sequence memory, correlators,  36,000
+                                     tap scaling
+   meq_slice  top                    input and output registers, sample fan-out,      27,000 own
+                                     frame tracking, pilot generator, tap loading,
+                                     register port, transmit stages, reset
+                                     synchronizers
+   ========== ====================== ================================================ ==============
+
+Lane ``u_laneC`` produces output component C (0 XI, 1 XQ, 2 YI, 3 YQ). The four
+lanes are one hardened design, so a lane learns its component only from its taps
+and from the pilot bit that the top gives it.
+
+The sizing parameter is ``N_TAPS`` (written N below), the taps per filter, set in
+the package ``meq_pkg``. Every width and count below follows from it. Throughput is
+four symbols per clock at any N. The value chosen after trial synthesis and the
+cell counts behind the choice are recorded in the run records.
+
+2. Data formats and function
+============================
+
+2.1 Samples and symbols
+-----------------------
+
+Samples and outputs are two's complement. Sample s (0 oldest) of rail r in a beat
+is ``smp_data[48*r + 6*s +: 6]``, and symbol k (0 oldest) of component c is
+``eq_data[32*c + 8*k +: 8]``. x_r[m] is the T/2 sample stream of rail r, counted
+over valid beats only, so sample s of valid beat b is x_r[8b + s]. Symbol
+n = 4b + k is the k-th symbol of valid beat b. Beats with ``smp_valid`` low carry
+nothing and advance no history, counter or filter.
+
+2.2 Equalizer
+-------------
+
+Each lane computes, for every symbol n,
+
+.. code-block:: text
+
+   sum_c[n] = sum over r = 0..3, t = 0..N-1 of w[c][r][t] * x_r[2n - t]
+   y_c[n]   = sat8( (sum_c[n] + round) >>> out_shift )
+   round    = 0 if out_shift = 0, else 2^(out_shift - 1)
+
+so a lane holds 4N taps and forms 16N products per clock (112 at N = 7). The
+history reaches N - 1 samples into the previous valid beat. After a core reset the
+history is zero. The arithmetic is exact up to the final shift.
+
+.. table:: Lane widths
+
+   =================== ======= ======================================================
+   Quantity            Bits    Rule
+   =================== ======= ======================================================
+   sample x            6       signed
+   tap w               10      signed, bits 17:8 of the tap's accumulator
+   product w * x       16      exact
+   sum                 21      exact sum of 4N products (N up to 8)
+   output y            8       round half up, arithmetic shift, saturate to -128..127
+   pilot amplitude A   7       unsigned
+   error e             10      e = A * p - y, exact, range -254..255
+   update product u    16      u = e * x, exact
+   accumulator         18      acc := sat18(acc + (u >>> mu)), -131072..131071
+   =================== ======= ======================================================
+
+``>>>`` is an arithmetic right shift (rounding toward minus infinity) and satN
+clips to the N-bit two's-complement range.
+
+2.3 Frames, training block and pilots
+-------------------------------------
+
+A frame begins with the valid beat that carries ``smp_frame``, its valid beat 0.
+Valid beats 0 to 255 are the 1,024-symbol training block. In the payload that
+follows, every 32nd symbol is a pilot: slot 0 of valid beats 256 + 8q (q = 0, 1,
+...). Beats are counted within the frame until the next marker.
+
+Pilot values are QPSK on each polarization. Pilot q of a frame carries bits 4q to
+4q + 3 of a PRBS-15 sequence, bit 4q + c for component c, and p_c = +1 for bit 0
+and -1 for bit 1. The generator is restarted at each marker with all ones in its
+15-bit state s. Each bit of the sequence is o = s[14] xor s[13], after which
+s := {s[13:0], o}.
+
+2.4 Delay and pilot alignment
+-----------------------------
+
+The matched filter delays every symbol by D = (N - 1 + lag_offset) / 2 symbols, so
+the estimate of symbol n is y_c[n + D]. ``lag_offset`` must make N - 1 + lag_offset
+even with D from 0 to 7 (interface, section 4.2). The top sends the pilot strobe
+with the valid beat that holds output symbol n + D, which is floor(D/4) valid beats
+after the pilot's own beat, and the lane takes slot D mod 4 of that beat. A pilot
+whose strobe beat would fall in the next frame is not sent. ``eq_frame`` marks the
+output beat that holds y[n0 + D] of the frame's first symbol n0, in slot D mod 4.
+
+2.5 LMS update
+--------------
+
+On each pilot strobe, when LMS is enabled, lane c forms e = A * p_c - y_c[n + D]
+and updates every accumulator by
+
+.. code-block:: text
+
+   acc[r][t] := sat18( acc[r][t] + ((e * x_r[2(n + D) - t]) >>> mu_c) )
+
+using the sample window of the output symbol n + D. The update from one pilot is
+in the taps before the product stage of the next pilot, so the loop is never a
+delayed LMS. After a core reset every accumulator is zero.
+
+2.6 Training capture and correlation
+------------------------------------
+
+When training is enabled, the correlator captures each training block: valid beat
+b of the block goes to address b of the three 256x64 memories
+(``smp_data[64*m +: 64]`` into memory m). The 256x32 sequence memory holds training
+symbol 4b + k in word b, bits ``8*k +: 8``, with component j in bits ``2*j +: 2``
+of that byte as a 2-bit signed value s_j (the sequence uses +1 and -1; every
+2-bit value is multiplied as written).
+
+After the block, one pass reads the sample memories at addresses 0 to 255 and then
+0, 1 and 2 again, and keeps the last four beats read in a window. With beats b - 1
+to b + 2 in the window it accumulates sequence word b, so words 1 to 255 are taken
+in order and word 0 last, with beats 255, 0, 1 and 2. Every correlation thus sees
+the block as periodic at every legal D. The pass forms all 16N periodic
+cross-correlations, four terms each per clock:
+
+.. code-block:: text
+
+   c[r][j][t] = sum over n = 0..1023 of x_r[(2n + t + lag_offset) mod 2048] * s_j[n]
+
+in 18-bit accumulators, which hold the full sum. The matched-filter taps are
+
+.. code-block:: text
+
+   w[j][r][t] = sat10( c[r][j][N - 1 - t] >>> mf_shift )
+
+They go to the top's tap loading, four per clock (one per lane, tap index
+i = r * N + t in order 0 to 4N - 1), into each lane's shadow registers. All four
+lanes then commit in one cycle: the shadow taps replace the taps, and every
+accumulator becomes {tap, eight zeros}.
+
+A commit cancels every pilot update whose product stage read the old taps, so no
+error formed with old taps is added to new ones (section 3.2).
+
+3. Pipeline and latency
+=======================
+
+3.1 Data path
+-------------
+
+Edge numbers count from the rising edge that ends the cycle in which a beat is at
+the slice input (edge 1). The stages are listed below.
+
+.. table:: Data path stages
+
+   ====== ================================= ======== ==========================================
+   Edge   Register                          Level    Note
+   ====== ================================= ======== ==========================================
+   1      S0 input register                 top      beside the west pins
+   2      S1 partition input register       lane,    one cycle across the south channel; the
+                                            corr     pilot strobe and bit arrive with their beat
+   3      M products                        lane     taps read here
+   4      A1 partial sums                   lane
+   5      Y rounded output                  lane     pilot estimate known
+   6      E error, LO lane output           lane
+   7      U update products                 lane
+   8      T accumulators written            lane     new taps in force
+   7      O output register                 top      input to output is 7 cycles
+   ====== ================================= ======== ==========================================
+
+The pilot stages (Y to T) count from the strobe beat. With D below 4 the strobe
+beat is the pilot's own beat. The first beat that uses a pilot's update enters M at
+edge 9, so it is at the input in cycle 6 and leaves the slice in cycle 13. With D
+from 4 to 7 and no gap in ``smp_valid`` the strobe beat is one cycle later, so the
+pilot loop is at most 14 cycles against the limit of 20. Each extra distribution
+stage costs 1 cycle, each extra stage from M to Y costs 2, and each extra stage
+from Y to T costs 1. No stage is added without redoing this table.
+
+While ``eq_valid`` is low, ``eq_data`` holds the last valid beat. The pipeline
+registers behind ``smp_valid`` are clock-gated by their stage's valid bit.
+
+3.2 Commit against updates in flight
+------------------------------------
+
+A commit writes the accumulators at a lane edge K. Every update of a pilot whose
+strobe beat entered M at an edge from K - 5 to K is discarded: the one due at edge
+K is overwritten by the commit, and the later ones were formed with old taps.
+Updates of pilots that enter M after edge K proceed.
+
+3.3 Training path
+-----------------
+
+Let L be the input cycle of valid beat 255 of the block. The correlator writes it
+at edge L + 3 (edge W). The pass reads one address per edge from W + 1 to W + 259,
+and its accumulators take the last terms at edge W + 263. The correlator's tap
+outputs carry index i after edge W + 264 + i, and its commit strobe follows after
+edge W + 264 + 4N. The top's tap loading adds one register and the lane's pin
+register one more, so the lanes commit at edge K = L + 270 + 4N (L + 298 at N = 7).
+
+The first beat equalized with the new taps enters M at edge K + 1, so it is at the
+input in cycle K - 2 and leaves the slice in cycle K + 5. From the block's first
+beat at the input to that output beat, with no gaps, takes 255 + 275 + 4N cycles
+(558 at N = 7) against the limit of 1,200.
+
+3.4 Training block acceptance
+-----------------------------
+
+A marker during capture discards the partial block and restarts capture at address
+0 with the new block. The memories are busy from the end of capture until the
+pass's last read, so a marker that arrives in cycle L + 259 or earlier (L of the
+block being processed) is not captured and is counted in ``DROPS``. A marker in
+cycle L + 260 or later is captured, while the pass pipeline drains or the taps
+load; the next pass clears the accumulators when it starts. With no gaps a block of
+the following frame is therefore used when the frame holds at least 516 valid
+beats. The input condition is stated with margin: every training block is used
+when every frame holds at least 520 valid beats.
+
+4. Clocks, resets, modes and scan
+=================================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. Each is an input of every level that uses it, with the
+same SDC clock name as the port.
+
+.. table:: Clocks
+
+   ======== ======== ============= ============== ==========================================
+   Clock    Port     Period func   Period shift   Domain
+   ======== ======== ============= ============== ==========================================
+   clk      clk      0.709 ns      10.0 ns        everything but the register port interface
+   rp_clk   rp_clk   4.0 ns        10.0 ns        register port handshake, top only
+   ======== ======== ============= ============== ==========================================
+
+The two clocks are asynchronous. Every crossing goes through the synchronizer
+wrapper, and the constraints bound it with ``set_max_delay -ignore_clock_latency``
+of at most 0.709 ns and ``set_false_path -hold``, never with clock groups.
+Uncertainty is 21 ps for setup and 8 ps for hold in both modes. Timing is signed
+off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+4.2 Resets
+----------
+
+All resets are synchronous, because ASAP7 has no scan flip-flop with an
+asynchronous reset. ``rst_n`` and ``rp_rst_n`` each enter a two-stage synchronizer
+in the top, and each domain's synchronized reset is also synchronized into the
+other domain to clear that side of the register handshake. The top passes the core
+reset to the partitions through one register stage, and each partition registers
+it again at its pin. The top's own core flip-flops take their reset from a tap of
+the same depth, so every level leaves reset on one edge and the first beat after
+reset reaches every level. The resets' lengths and effects are given in the
+interface document (section 5).
+
+4.3 Clock gating
+----------------
+
+Clock gates are instantiated through a wrapper around ``ICGx1`` with its test enable
+on ``scan_en``. The wrapper's enable is the functional enable or the domain's
+synchronous reset, so every gated register with a reset value takes it. Gates stand
+on the LMS accumulators, the correlator accumulators, the shadow taps, the pipeline
+registers behind ``smp_valid`` and the register file.
+
+4.4 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 by case
+analysis and both clocks run at 10 ns from the tester. Every flip-flop is a scan
+flip-flop. Chains never mix clock domains, never end on a synchronizer's first
+stage, and need no lockup latches. Each partition has 4 chains. The slice has 24:
+0 to 15 are the lanes' (lane c on 4c to 4c + 3), 16 to 19 the correlator's, 20 to
+22 the top's core flip-flops and 23 the ``rp_clk`` flip-flops. Scan ports stand in
+the RTL with outputs tied low and are stitched after placement.
+
+5. Timing budgets
+=================
+
+5.1 Slice ports
+---------------
+
+The slice's port budgets are listed below. Budgets count from the mean clock
+arrival at the registers. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded
+with 5 fF.
+
+.. table:: Slice port budgets
+
+   ================== =================== ============================================
+   Interface          Clock and mode      Input and output delay
+   ================== =================== ============================================
+   Samples            clk, func           284 ps (355 ps after revision B)
+   Equalized output   clk, func           284 ps (355 ps after revision B)
+   Transmit bus       clk, func           320 ps in and out
+   Register port      rp_clk, func        2.0 ns in and out
+   Scan               shift               5.0 ns in and out
+   ================== =================== ============================================
+
+5.2 Partition ports
+-------------------
+
+Every partition input and output is registered next to its pin, so every top path
+runs from a register to a register across a channel. The 709 ps period less 21 ps
+of uncertainty is shared as 450 ps for the top's side of each path (clock to
+output, channel wire and repeaters) and the rest for the partition's pin-to-register
+path. Each partition is constrained with an input and output delay of 450 ps
+maximum and 0 minimum against the mean clock arrival. The longest top route, the
+sample fan-out from S0 to ``u_lane3``, is about 460 um, which a buffered M5 route
+covers in about 250 ps at the slow corner.
+
+6. Floorplan
+============
+
+The floorplan follows the data flow. Samples run west to east along a south
+channel, every partition takes them on its south edge, the lanes send results out
+of their north edge, and the results run east along a north channel. The transmit
+bus climbs from south to north on M7 over the partitions between its two stages.
+
+.. code-block:: text
+
+              txb_out (west half)              revision B eq_ pins (east half)
+         +----------------------------------------------------------------+
+         |  north channel: transmit stage 2, O registers                  |--> eq_ (base)
+         +-----------+-----------+-----------+-----------+-----------+----+
+         |  u_corr   |  u_lane0  |  u_lane1  |  u_lane2  |  u_lane3  |    |
+         |  4 SRAMs  |           |           |           |           |    |
+         +-----------+-----------+-----------+-----------+-----------+----+
+ smp_ -->|  south channel: S0, fan-out, transmit stage 1, register port   |
+         +----------------------------------------------------------------+
+              txb_in (west half)               rp_, scan_, clocks, resets
+
+The south and north channels are the bus channels. Every other channel, and the
+west and east strips, is a plain channel of at most 12 um. The partitions are
+placed at 62% utilization. The correlator sits at the west end, because only the
+sample bus and the narrow tap and sequence buses connect it. Its four memories sit
+at its west or north side with their pins facing its logic and room for hold
+buffers. The O registers sit in the east half of the north channel under the pins
+that revision B moves there. The base ``eq_`` pins sit in the highest 12 um of the
+east edge, and the sample pins in the lowest 25 um of the west edge with S0 at the
+west end of the south channel.
+
+Partitions route on M1 to M6 with their supply pins on M6. The top routes signals
+on M1 to M7 and its supply mesh on M8 and M9, joined to the partitions' M6 pins.
+The static IR-drop limit of 3% is shared as 1.0% for each partition and 2.0% for
+the top, with 4 mW assumed for each SRAM. SLVT cells are at most 32% of the cells
+of each level.
+
+The region sizes are replaced from the first synthesis. The outline derivation
+stands in the run records until RTL freeze.
+
+7. Memories
+===========
+
+The three 256x64 memories are ``fakeram_256x64`` and the 256x32 is
+``fakeram7_256x32``, each behind a wrapper. Both have a typical-only timing view,
+so their timing is derated by 10% and every figure that rests on them is an
+estimate. Their pins are all on one edge at M4 and need about 50 ps of hold at
+every corner.
+
+8. Revision B
+=============
+
+After base sign-off, revision B of the chip floorplan moves the carrier-recovery
+block above the slice. The ``eq_`` pins move to the east half of the north edge in
+the same bit order, and the sample and output budgets tighten to 355 ps. The change
+is an ECO on the routed base database of ``meq_slice``: the clock tree, macros,
+partition placements and all other pins stay as they are, and at most 3% of each
+level's standard cells may be added, resized or moved. The ECO is proved equivalent
+and signed off against the same limits with its own configuration.
