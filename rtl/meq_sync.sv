@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// meq_sync.sv    Two-stage synchronizer for one signal
+// ----------------------------------------------------------------------------
+
+module meq_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
