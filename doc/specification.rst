@@ -230,7 +230,8 @@ beat at the input to that output beat, with no gaps, takes 255 + 275 + 4N cycles
 -----------------------------
 
 A marker during capture discards the partial block and restarts capture at address
-0 with the new block. The memories are busy from the end of capture until the
+0 with the new block. A marker taken while ``train_en`` is 0 only ends a capture in
+progress; its block is neither captured nor counted. The memories are busy from the end of capture until the
 pass's last read, so a marker that arrives in cycle L + 259 or earlier (L of the
 block being processed) is not captured and is counted in ``DROPS``. A marker in
 cycle L + 260 or later is captured, while the pass pipeline drains or the taps
