@@ -42,8 +42,9 @@ and from the pilot bit that the top gives it.
 
 The sizing parameter is ``N_TAPS`` (written N below), the taps per filter, set in
 the package ``meq_pkg``. Every width and count below follows from it. Throughput is
-four symbols per clock at any N. The value chosen after trial synthesis and the
-cell counts behind the choice are recorded in the run records.
+four symbols per clock at any N. Trial synthesis gave fewer cells than planned at
+every N from 4 to 8, so N is 8, the value nearest the planned size, and the planned
+sizes above are corrected in section 1.1.
 
 2. Data formats and function
 ============================
@@ -69,7 +70,7 @@ Each lane computes, for every symbol n,
    y_c[n]   = sat8( (sum_c[n] + round) >>> out_shift )
    round    = 0 if out_shift = 0, else 2^(out_shift - 1)
 
-so a lane holds 4N taps and forms 16N products per clock (112 at N = 7). The
+so a lane holds 4N taps and forms 16N products per clock (128 at N = 8). The
 history reaches N - 1 samples into the previous valid beat. After a core reset the
 history is zero. The arithmetic is exact up to the final shift.
 
@@ -219,12 +220,12 @@ at edge L + 3 (edge W). The pass reads one address per edge from W + 1 to W + 25
 and its accumulators take the last terms at edge W + 263. The correlator's tap
 outputs carry index i after edge W + 264 + i, and its commit strobe follows after
 edge W + 264 + 4N. The top's tap loading adds one register and the lane's pin
-register one more, so the lanes commit at edge K = L + 270 + 4N (L + 298 at N = 7).
+register one more, so the lanes commit at edge K = L + 270 + 4N (L + 302 at N = 8).
 
 The first beat equalized with the new taps enters M at edge K + 1, so it is at the
 input in cycle K - 2 and leaves the slice in cycle K + 5. From the block's first
 beat at the input to that output beat, with no gaps, takes 255 + 275 + 4N cycles
-(558 at N = 7) against the limit of 1,200.
+(562 at N = 8) against the limit of 1,200.
 
 3.4 Training block acceptance
 -----------------------------
@@ -236,7 +237,7 @@ pass's last read, so a marker that arrives in cycle L + 259 or earlier (L of the
 block being processed) is not captured and is counted in ``DROPS``. A marker in
 cycle L + 260 or later is captured, while the pass pipeline drains or the taps
 load; the next pass clears the accumulators when it starts. With no gaps a block of
-the following frame is therefore used when the frame holds at least 516 valid
+the following frame is therefore used when the frame holds at least 515 valid
 beats. The input condition is stated with margin: every training block is used
 when every frame holds at least 520 valid beats.
 

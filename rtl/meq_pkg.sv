@@ -5,7 +5,7 @@
 package meq_pkg;
 
   // Sizing
-  localparam int N_TAPS      = 7;
+  localparam int N_TAPS      = 8;
   localparam int TAPS        = 4 * N_TAPS;
   localparam int HISTORY     = N_TAPS - 1;
 
