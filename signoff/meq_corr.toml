@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# meq_corr.toml    Sign-off configuration of the correlator partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/meq_corr.limits.toml"
+design  = "designs/meq_corr.json"
+
+[files]
+synth = "build/meq_corr/1_synth.v"
+def   = "build/meq_corr/6_final.def"
+gds   = "build/meq_corr/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/meq_corr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/meq_corr.sdc"]
+
+# ============================================================================
+# Partition port budgets
+# ============================================================================
+
+# The top keeps 450 ps of each 709 ps path across its channels
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]

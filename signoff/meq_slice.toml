@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# meq_slice.toml    Sign-off configuration of the slice top level
+# ----------------------------------------------------------------------------
+
+include  = "signoff/meq_slice.limits.toml"
+design   = "designs/meq_slice.json"
+patience = 4
+
+[files]
+synth = "build/meq_slice/1_synth.v"
+def   = "build/meq_slice/6_final.def"
+gds   = "build/meq_slice/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/meq_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/meq_slice.sdc"]
+
+# ============================================================================
+# Hardened partitions and memories
+# ============================================================================
+
+[[macro]]
+name = "meq_lane"
+lef  = "build/meq_lane/meq_lane.lef"
+gds  = "build/meq_lane/6_final.gds"
+lib  = { slow = "build/meq_lane/meq_lane_ss.lib", typical = "build/meq_lane/meq_lane_tt.lib", fast = "build/meq_lane/meq_lane_ff.lib" }
+
+[[macro]]
+name = "meq_corr"
+lef  = "build/meq_corr/meq_corr.lef"
+gds  = "build/meq_corr/6_final.gds"
+lib  = { slow = "build/meq_corr/meq_corr_ss.lib", typical = "build/meq_corr/meq_corr_tt.lib", fast = "build/meq_corr/meq_corr_ff.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rp_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.core_reset*", "u_reset.u_sync_port.stage2"]
+reason = "each domain's synchronized reset is synchronized into the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port_rp.request_level", "u_port_core.acknowledge_level"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_port_rp.request_write", "u_port_rp.request_address", "u_port_rp.request_data", "u_port_core.result"]
+reason   = "access word and result, held while the synchronized request or acknowledge loads them"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"
