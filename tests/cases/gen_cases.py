@@ -910,7 +910,7 @@ def case_races():
     sequence = unit_sequence(case.rng)
     case.start()
     case.load_sequence(sequence)
-    configure(case, ctrl=3, eq_cfg=eq_cfg_word(6, delay, 7, 64), mu=mu_word([15, 6, 3, 1]))
+    configure(case, ctrl=3, eq_cfg=eq_cfg_word(6, delay, 7, 64), mu=mu_word([15, 9, 10, 12]))
     case.sync()
     channel = Channel(case.rng, delay)
 
