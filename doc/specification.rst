@@ -26,11 +26,11 @@ configurations, the constraints and the flow scripts.
    ========== ====================== ================================================ ==============
    Level      Instances              Contents                                         Planned cells
    ========== ====================== ================================================ ==============
-   meq_lane   u_lane0 .. u_lane3     FIR bank, adder trees, pilot error, LMS update,  64,000 each
+   meq_lane   u_lane0 .. u_lane3     FIR bank, adder trees, pilot error, LMS update,  42,000 each
                                      tap shadow
-   meq_corr   u_corr                 training capture, sequence memory, correlators,  36,000
+   meq_corr   u_corr                 training capture, sequence memory, correlators,  38,000
                                      tap scaling
-   meq_slice  top                    input and output registers, sample fan-out,      27,000 own
+   meq_slice  top                    input and output registers, sample fan-out,      4,200 own
                                      frame tracking, pilot generator, tap loading,
                                      register port, transmit stages, reset
                                      synchronizers
@@ -42,9 +42,11 @@ and from the pilot bit that the top gives it.
 
 The sizing parameter is ``N_TAPS`` (written N below), the taps per filter, set in
 the package ``meq_pkg``. Every width and count below follows from it. Throughput is
-four symbols per clock at any N. Trial synthesis gave fewer cells than planned at
-every N from 4 to 8, so N is 8, the value nearest the planned size, and the planned
-sizes above are corrected in section 1.1.
+four symbols per clock at any N. The first plan set N to 7 with 64,000 cells a
+lane, 36,000 for the correlator and 27,000 for the top, about 320,000 placed. Trial
+synthesis gave fewer cells than that at every N from 4 to 8, so N is 8, the value
+nearest the planned size, and the table gives the sizes synthesized at N = 8,
+about 210,000 cells in all.
 
 2. Data formats and function
 ============================
