@@ -134,6 +134,7 @@ class Case:
     def __init__(self, name, seed):
         self.name = name
         self.rng = np.random.default_rng(seed)
+        self.noise = np.random.default_rng(seed + 1000)
         self.rst = []
         self.valid = []
         self.frame = []
@@ -153,6 +154,10 @@ class Case:
         return len(self.valid)
 
     def push(self, valid=0, frame=0, data=None, rst=1):
+        # idle cycles carry random samples and markers, which the slice must ignore
+        if not valid and data is None:
+            data = self.noise.integers(-32, 32, (4, 8))
+            frame = int(self.noise.integers(0, 2))
         self.rst.append(rst)
         self.valid.append(valid)
         self.frame.append(frame)
@@ -684,7 +689,7 @@ def case_corr_lags():
     seq_symbols = mm.sequence_symbols(words)
     for delay in range(8):
         mf_shift = [0, 9, 3, 15, 6, 12, 1, 8][delay]
-        configure(case, ctrl=1, eq_cfg=eq_cfg_word(7, delay, mf_shift, 64))
+        configure(case, ctrl=1, eq_cfg=eq_cfg_word(3 if delay % 2 else 7, delay, mf_shift, 64))
         case.sync()
         if delay % 2:
             beats = random_beats(case, 580)
@@ -696,7 +701,9 @@ def case_corr_lags():
                 pattern[r] = np.clip(expanded * 16 + (r - 2) * 3, -32, 31)
             block = pattern.reshape(4, 256, 8).transpose(1, 0, 2)
             beats = np.concatenate([block, random_beats(case, 324)])
-        case.beats(beats, markers=(0,))
+        # gaps inside the training block at odd delays
+        gaps = {b: 1 + b % 3 for b in range(5, 250, 17)} if delay % 2 else None
+        case.beats(beats, markers=(0,), gaps=gaps)
         case.idle(20)
         case.sync()
         if delay in (0, 7):
