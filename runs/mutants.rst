@@ -16,11 +16,23 @@ gave lanes 1 to 3 a step size of 8 or more, so those bits were never exercised.
 The ``races`` run now programs step sizes of 15, 9, 10 and 12, which sets bit 3 in
 every lane, and the second run caught both.
 
-2. Survivors that stay
+2. Partition draws
+==================
+
+The first draws of ``meq_lane`` and ``meq_corr`` (commit 55c1c0e's parent) left
+four survivors that a better test could reach. Bit 2 of ``out_shift`` stuck at 1
+lived because every run used a shift of 5, 6, 7 or 15, and ``corr_lags`` now uses
+3 at odd delays. A valid enable stuck at 1 at the lane's sample register and at the
+correlator's capture lived because idle cycles carried zeros and no training block
+had a gap. Idle cycles now carry random samples and markers, and ``corr_lags`` has
+gaps inside its training blocks, one of them just before beat 255, where a capture
+that follows an idle cycle ends early. All of them are caught now.
+
+3. Survivors that stay
 ======================
 
-The two survivors of the second run are listed below with the reason no short test
-catches them.
+The survivors of the last runs are listed below with the reason no short test
+catches them. Each run still meets its bars.
 
 .. table:: Remaining survivors
 
@@ -36,4 +48,16 @@ catches them.
    counter                                        training blocks have been counted, which
                                                   takes about 131,000 cycles, beyond a
                                                   short run
+   lane ``load_valid`` stuck at 1                 the top holds the tap index and value
+                                                  between loads, so the extra shadow
+                                                  writes rewrite the same value
+   lane output gate open in every cycle           Y changes only with a valid beat, so LO
+                                                  loads the same value one cycle later
+   lane ``error_flag`` or ``product_valid`` at 1   the flag is set only while the lane is
+   in reset                                       in reset, and every register behind it
+                                                  is reset with it or sees zero data
+   correlator ``tl_data`` reset value, output     ``tl_data`` is read only with
+   data gate without reset                        ``tl_valid``, which is reset
+   correlator select gate without reset           the select registers are written before
+                                                  the first accumulation of any pass
    ============================================= ==========================================

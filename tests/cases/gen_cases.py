@@ -702,7 +702,7 @@ def case_corr_lags():
             block = pattern.reshape(4, 256, 8).transpose(1, 0, 2)
             beats = np.concatenate([block, random_beats(case, 324)])
         # gaps inside the training block at odd delays
-        gaps = {b: 1 + b % 3 for b in range(5, 250, 17)} if delay % 2 else None
+        gaps = {b: 1 + b % 3 for b in list(range(5, 250, 17)) + [255]} if delay % 2 else None
         case.beats(beats, markers=(0,), gaps=gaps)
         case.idle(20)
         case.sync()
