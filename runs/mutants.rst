@@ -19,7 +19,7 @@ every lane, and the second run caught both.
 2. Partition draws
 ==================
 
-The first draws of ``meq_lane`` and ``meq_corr`` (commit 55c1c0e's parent) left
+The first draws of ``meq_lane`` and ``meq_corr`` (commit d12e159) left
 four survivors that a better test could reach. Bit 2 of ``out_shift`` stuck at 1
 lived because every run used a shift of 5, 6, 7 or 15, and ``corr_lags`` now uses
 3 at odd delays. A valid enable stuck at 1 at the lane's sample register and at the
