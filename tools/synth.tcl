@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# synth.tcl    Synthesis of one level at the slow corner
+# ----------------------------------------------------------------------------
+
+set design   $::env(DESIGN)
+set out_dir  $::env(OUT_DIR)
+set threads  $::env(THREADS)
+
+set_thread_count $threads
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$::env(LIB_FILES)
+if {$::env(MACRO_LIBS) ne ""} {
+    read_liberty {*}$::env(MACRO_LIBS)
+}
+set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+read_rtl -top $design {*}$::env(RTL_FILES)
+
+# Registers stay one for one with the RTL, flops keep their polarity for the scan swap.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# Clock gates are instantiated through the wrapper; an always-enabled one would otherwise be removed.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
+
+# ============================================================================
+# Build and reports
+# ============================================================================
+
+synthesize -effort medium
+
+report_results      > $out_dir/synth_results.txt
+report_cell_usage   > $out_dir/synth_cells.txt
+report_estimate     > $out_dir/synth_estimate.txt
+report_checks -path_count 5 > $out_dir/synth_paths.txt
+report_memories     > $out_dir/synth_memories.txt
+write_netlist $out_dir/1_synth.v
