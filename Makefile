@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# Makefile    Implementation flow of the slice, by level and stage
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+BUILD      ?= build
+RTL_DIR    ?= rtl
+LEVELS     := meq_lane meq_corr meq_slice
+PARTITIONS := meq_lane meq_corr
+STAGES     := synth floorplan pdn place groute
+PLATFORM   := /opt/orfs/flow/platforms/asap7
+LIB_DIR    := $(PLATFORM)/lib/NLDM
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+RTL_FILES   = $(wildcard $(RTL_DIR)/*_pkg.sv) $(sort $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
+SS_LIBS     = $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MEMORY_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+FLOW_COMMON = flow/setup.tcl tools/tools.mk
+
+# Partition views that the top reads as hardened macros
+BLOCK_VIEWS_meq_slice = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part))
+BLOCK_FILES_meq_slice = $(foreach view,$(BLOCK_VIEWS_meq_slice),$(view).lef $(view)_ss.lib $(view)_ff.lib $(view)_tt.lib)
+
+inputs_synth     = $(RTL_FILES) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_FILES_$(1))
+inputs_floorplan = $(BUILD)/$(1)/1_synth.v constraints/$(1).sdc flow/$(1).tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
+inputs_pdn       = $(BUILD)/$(1)/2_floorplan.odb flow/$(1).tcl flow/pdn.tcl $(FLOW_COMMON)
+inputs_place     = $(BUILD)/$(1)/3_pdn.odb constraints/$(1).sdc flow/$(1).tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/reports.tcl $(FLOW_COMMON)
+inputs_groute    = $(BUILD)/$(1)/4_place.odb flow/$(1).tcl flow/groute.tcl flow/reports.tcl $(FLOW_COMMON)
+inputs_abstract  = $(BUILD)/$(1)/4_place.odb constraints/$(1).sdc flow/abstract.tcl $(FLOW_COMMON)
+
+output_synth     = 1_synth.v
+output_floorplan = 2_floorplan.odb
+output_pdn       = 3_pdn.odb
+output_place     = 4_place.odb
+output_groute    = 5_groute.odb
+output_abstract  = $(1).lef
+
+previous_synth     = $(BLOCK_FILES_$(1))
+previous_floorplan = $(BUILD)/$(1)/1_synth.v $(BLOCK_FILES_$(1))
+previous_pdn       = $(BUILD)/$(1)/2_floorplan.odb
+previous_place     = $(BUILD)/$(1)/3_pdn.odb
+previous_groute    = $(BUILD)/$(1)/4_place.odb
+previous_abstract  = $(BUILD)/$(1)/4_place.odb
+
+# ============================================================================
+# Stamps
+# ============================================================================
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage reruns
+# on new content and never on a new date alone.
+define hash_inputs
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+PNR_ENV = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))"
+
+# ============================================================================
+# Stage recipes
+# ============================================================================
+
+define recipe_synth
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+	  LIB_FILES="$(SS_LIBS)" MACRO_LIBS="$(MEMORY_LIBS) $(foreach view,$(BLOCK_VIEWS_$(1)),$(view)_ss.lib)" \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SDC_FILE=constraints/$(1).sdc \
+	  $(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1
+endef
+
+define recipe_pnr
+	$(PNR_ENV) $(PNR_RUN) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null
+endef
+
+# One session a corner, from constraints without the port drivers, which name the slow library.
+define recipe_abstract
+	grep -v set_driving_cell constraints/$(1).sdc > $(BUILD)/$(1)/abstract.sdc
+	for corner in SS FF TT; do \
+	  $(PNR_ENV) CORNER=$$$$corner SDC_FILE=$(BUILD)/$(1)/abstract.sdc \
+	    $(PNR_RUN) -log $(BUILD)/$(1)/abstract_$$$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	done
+endef
+
+define stage_rule
+$(BUILD)/$(1)/$(2).stamp: $(call previous_$(2),$(1)) FORCE
+	$$(call hash_inputs,$$@,$(call inputs_$(2),$(1)))
+
+$(BUILD)/$(1)/$(call output_$(2),$(1)): $(BUILD)/$(1)/$(2).stamp
+	$(if $(filter synth,$(2)),$(call recipe_synth,$(1)),$(if $(filter abstract,$(2)),$(call recipe_abstract,$(1)),$(call recipe_pnr,$(1),$(2))))
+
+$(2)-$(1): $(BUILD)/$(1)/$(call output_$(2),$(1))
+.PHONY: $(2)-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach part,$(PARTITIONS),$(eval $(call stage_rule,$(part),abstract)))
+
+# The top's synthesis reads the partitions' views.
+$(foreach view,$(BLOCK_VIEWS_meq_slice),$(eval $(view)_ss.lib $(view)_ff.lib $(view)_tt.lib: $(view).lef))
+$(BUILD)/meq_lane/meq_lane.lef: $(BUILD)/meq_lane/abstract.stamp
+$(BUILD)/meq_corr/meq_corr.lef: $(BUILD)/meq_corr/abstract.stamp
+
+# ============================================================================
+# Groups
+# ============================================================================
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+abstract: $(foreach part,$(PARTITIONS),abstract-$(part))
+
+check-floorplan-%: $(BUILD)/%/4_place.odb
+	$(call PNR_ENV,$*) $(PNR_RUN) -log $(BUILD)/$*/check_floorplan.log flow/check_floorplan.tcl > /dev/null
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+FORCE:
+.PHONY: FORCE $(STAGES) abstract check-floorplan

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# meq_corr.tcl    Correlator partition settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set floorplan(kind)        partition
+set floorplan(utilization) 62
+set floorplan(tolerance)   4
+set floorplan(rows)        574
+set floorplan(macro_halo)  1.0
+set floorplan(margin)      1.08
+
+# The tap bus leaves from the east half of the south edge towards the lanes.
+set pins(bands) {
+    {bottom  2.0                {$die_width * 0.50} M5 {smp_data[*] smp_valid smp_frame}}
+    {bottom  {$die_width * 0.52} {$die_width * 0.66} M5 {clk rst_n scan_en scan_in[*] scan_out[*] cfg_* sq_* trn_*}}
+    {bottom  {$die_width * 0.68} {$die_width - 2.0} M5 {tl_valid tl_commit tl_index[*] tl_data[*]}}
+}
+
+# Capture memories stand in a column on the west side and the sequence memory on the north side, each with its
+# pins turned towards the logic. The keep-out in front of the pins leaves room for hold buffers.
+set macros(column_master) fakeram_256x64
+set macros(column_orient) MY
+set macros(north_master)  fakeram7_256x32
+set macros(north_orient)  R90
+set macros(spacing)       2.16
+set macros(pin_keepout)   6.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set pdn(pin_layer)   M6
+set pdn(m5_pitch)    5.4
+set pdn(m6_pitch)    5.4
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place(density)   0.70
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan(chains)     {0 1 2 3}
+set scan(columns)    8
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route(top_layer)     M6
+set route(signal_layers) M2-M6
+set route(clock_layers)  M4-M6
+set route(adjustment)    0.25

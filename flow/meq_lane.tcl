@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# meq_lane.tcl    Lane partition settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set floorplan(kind)        partition
+set floorplan(utilization) 62
+set floorplan(tolerance)   4
+set floorplan(rows)        574
+set floorplan(macro_halo)  1.0
+set floorplan(margin)      1.08
+
+# Samples enter along the west part of the south edge, symbols leave north.
+set pins(bands) {
+    {bottom  2.0                {$die_width * 0.62} M5 {smp_data[*] smp_valid}}
+    {bottom  {$die_width * 0.64} {$die_width - 2.0} M5 {clk rst_n scan_en scan_in[*] scan_out[*] pil_strobe pil_bit cfg_* tl_* rb_index[*] rb_data[*]}}
+    {top     {$die_width * 0.10} {$die_width * 0.90} M5 {eq_data[*]}}
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set pdn(pin_layer)   M6
+set pdn(m5_pitch)    5.4
+set pdn(m6_pitch)    5.4
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place(density)   0.70
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan(chains)     {0 1 2 3}
+set scan(columns)    8
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route(top_layer)     M6
+set route(signal_layers) M2-M6
+set route(clock_layers)  M4-M6
+set route(adjustment)    0.25

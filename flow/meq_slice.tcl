@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# meq_slice.tcl    Slice top-level settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set floorplan(kind)          top
+set floorplan(margin)        1.08
+set floorplan(macro_halo)    1.0
+set floorplan(south_channel) 16.2
+set floorplan(north_channel) 11.88
+set floorplan(west_strip)    8.1
+set floorplan(east_strip)    8.1
+set floorplan(gap)           5.4
+set floorplan(max_channel)   12.0
+set floorplan(partitions)    {u_corr u_lane0 u_lane1 u_lane2 u_lane3}
+
+# Pipeline stages held to bands of their channels: S0 beside the sample pins, transmit stage 1 along the
+# south edge and stage 2 along the north edge in the west half, and the O registers in the east half of the
+# north channel under the revision B pins. The placer keeps other cells out of these bands, so they are
+# only as deep as their flops need.
+set floorplan(regions) {
+    {sample_input    {1.08 5.4 32.4 {$floorplan(south_channel) - 1.08}}                                  {u_input.beat_*}}
+    {transmit_south  {36.0 1.08 {$die_width * 0.5} 5.4}                                                  {u_transmit.stage*}}
+    {transmit_north  {36.0 {$die_height - 5.4} {$die_width * 0.5} {$die_height - 1.08}}                  {u_transmit.txb_out*}}
+    {symbol_output   {{$die_width * 0.5} {$die_height - 5.4} {$die_width - 1.08} {$die_height - 1.08}}   {u_output.eq_*}}
+}
+
+# Dense bands alternate between two layers so that neighbouring pins sit two tracks apart. The transmit bus
+# starts 40 um from the west corner, where the sample bus and S0 take the south channel's tracks.
+set pins(bands) {
+    {left    1.5                     24.5                      {M4 M6} {smp_data[*] smp_valid smp_frame}}
+    {right   {$die_height - 11.5}    {$die_height - 0.5}       {M4 M6} {eq_data[*] eq_valid eq_frame}}
+    {bottom  40.0                    {$die_width * 0.5 - 12}   M5 {txb_in[*]}}
+    {top     40.0                    {$die_width * 0.5 - 12}   M5 {txb_out[*]}}
+    {bottom  {$die_width * 0.5 - 8}  {$die_width * 0.5 + 8}    M5 {clk rst_n rp_clk rp_rst_n}}
+    {bottom  {$die_width * 0.5 + 12} {$die_width - 2.0}        M5 {rp_req rp_write rp_addr[*] rp_wdata[*] rp_ack rp_rdata[*] scan_en scan_in[*] scan_out[*]}}
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set pdn(pin_layer)   M9
+set pdn(m5_pitch)    10.8
+set pdn(mesh_width)  1.6
+set pdn(m8_pitch)    10.8
+set pdn(m9_pitch)    21.6
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place(density)   0.60
+
+# Transmit stage 1 drives stage 2 across the partitions on M7.
+set place(unbuffered_from) {u_transmit.stage*}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chains 0 to 19 run through the partitions, 20 to 22 hold the core flops and 23 the rp_clk flops.
+set scan(partition_chains) {u_lane0 {0 1 2 3} u_lane1 {4 5 6 7} u_lane2 {8 9 10 11} u_lane3 {12 13 14 15} u_corr {16 17 18 19}}
+set scan(chains)     {20 21 22}
+set scan(port_chain) {23}
+set scan(columns)    16
+set scan(async_ports) {rst_n rp_rst_n}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route(top_layer)     M7
+set route(signal_layers) M2-M7
+set route(clock_layers)  M4-M7
+set route(adjustment)    0.25

@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl    Supply grid of a partition or of the top
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage $build_dir/2_floorplan.odb
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Partition grid
+# ============================================================================
+
+if {$floorplan(kind) eq "partition"} {
+    define_pdn_grid -name core -voltage_domains CORE -pins $pdn(pin_layer)
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $pdn(m5_pitch) -offset 1.5
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn(m6_pitch) -offset 1.5
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+
+    # The memories' supply bars run on M4 and meet the M5 stripes that cross them.
+    set memories [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        [$inst getMaster] getName
+    }]]
+    if {[llength $memories]} {
+        define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo {1.0 1.0 1.0 1.0}
+        add_pdn_connect -grid memories -layers {M4 M5}
+    }
+}
+
+# ============================================================================
+# Top grid
+# ============================================================================
+
+if {$floorplan(kind) eq "top"} {
+    # M8 and M9 have no resistance in the kit's files; give them the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+
+    define_pdn_grid -name core -voltage_domains CORE -pins $pdn(pin_layer)
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn(m5_pitch) -offset 2.7
+    add_pdn_stripe -grid core -layer M8 -width $pdn(mesh_width) -spacing 1.6 -pitch $pdn(m8_pitch) -offset 3.0
+    add_pdn_stripe -grid core -layer M9 -width $pdn(mesh_width) -spacing 1.6 -pitch $pdn(m9_pitch) -offset 5.0
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    # Stacked cuts through V6 and V8 keep the spacing that the rule deck asks for.
+    add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+    # The partitions bring their supply pins up to M6; the mesh reaches them from M9.
+    set blocks [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        [$inst getMaster] getName
+    }]]
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $blocks -halo {0.5 0.5 0.5 0.5}
+    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078}
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

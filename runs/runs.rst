@@ -1,0 +1,82 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst    Implementation runs and their figures
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1. Conditions
+=============
+
+Every run below used the flow of this repository on top of commit ``fb26e26``
+(lane RTL) or a later one, with the flow files not yet committed and ``N_TAPS`` at 8 in the
+working tree from run 2 on. All runs stopped at global route, so no detailed
+route and no DRC count exist yet. Timing is at the SS corner with ideal
+clocks, 5% derates, the 21 ps setup uncertainty and the 10% derate on the
+memories, whose typical-only view makes every meq_corr figure an estimate.
+The top reads the partitions through views written from their placed
+databases, so its figures are estimates too. Runs F1 to F3 are on a small
+throwaway design with the real ports, made only to exercise the scripts.
+Runs 4 and S7 were repeated from synthesis with the final scripts and gave the
+same figures.
+
+2. Table
+========
+
+The table gives the worst setup slack (WNS) and total negative slack (TNS) in
+ps after placement and after global route (GR), the worst hold slack before
+the clock tree, the global-route overflow, the placed standard cells and the
+utilization of the core (cells, taps and macros).
+
+===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
+Run   Level     Stage  WNS   TNS       GR WNS GR TNS    Hold  Overflow DRC  Cells   Use %
+===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
+F1    lane      groute -76.0 -20787    -85.4  -25201    15.6  0        --   14,717  64.9
+F2    corr      groute -84.8 -110429   -85.6  -138942   15.4  3        --   19,912  64.4
+F3    slice     groute 58.6  0         -1.4   -1.4      21.5  12,644   --   9,075   72.8
+1     meq_lane  groute -57.3 -78131    -61.9  -75346    17.2  0        --   38,114  64.4
+1     meq_corr  groute -68.2 -150710   -65.9  -142391   19.7  0        --   41,395  64.6
+2     meq_lane  groute -3.1  -7.2      -4.5   -13.3     21.6  0        --   44,459  64.6
+2     meq_corr  groute 19.4  0         13.6   0         19.6  1        --   42,006  65.2
+3     meq_lane  groute -61.3 -80644    -66.8  -77123    23.2  0        --   45,798  64.8
+3     meq_corr  groute -77.4 -199518   -76.5  -184233   19.7  0        --   42,362  64.9
+4     meq_lane  groute 6.1   0         1.6    0         26.0  1        --   44,908  65.3
+4     meq_corr  groute 23.7  0         14.1   0         19.4  4        --   43,911  65.7
+S1    meq_slice groute -19.9 -31.8     -80.1  -969      19.6  3,100    --   12,025  80.1
+S2    meq_slice groute 43.7  0         -48.8  -452      2.2   714      --   13,477  80.3
+S3    meq_slice groute 38.9  0         -49.0  -812      19.6  867      --   14,465  80.6
+S4    meq_slice groute -19.7 -34.9     -84.8  -2289     0.9   450      --   13,118  80.4
+S5    meq_slice groute -16.0 -66.4     -74.5  -2006     12.6  10,039   --   13,663  80.5
+S6    meq_slice groute 43.3  0         -28.5  -243      19.9  225      --   9,410   79.9
+S7    meq_slice groute 60.1  0         -21.4  -169      19.6  316      --   9,518   80.1
+===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
+
+3. Sizes
+========
+
+The sizes of run 4 and S7 are listed below against the plan. SLVT was not
+offered to synthesis or repair, so every level has 0% SLVT cells.
+
+========= ================ ============ ============= ==================
+Level     Synthesis cells  Planned      Placed cells  Outline (um)
+========= ================ ============ ============= ==================
+meq_lane  42,037           64,000       44,908        61.8 x 157.1
+meq_corr  39,526           36,000       43,911        86.9 x 157.1
+meq_slice 4,237 with the   27,000 own   9,518         371.8 x 185.2
+          5 partitions
+========= ================ ============ ============= ==================
+
+The slice outline is 2.0 to 1, against about 2.5 to 1 in the plan, because the
+lanes are 62 um wide and not 87.
+
+4. Records
+==========
+
+The runs that decided something have a record of their own:
+
+- ``scan_enable.rst``: runs 1 to 4, the scan enable in func mode.
+- ``slice_channels.rst``: runs S1 to S7, logic and repeaters in the plain
+  channels of the top.
+- ``check_floorplan.rst``: the floorplan check seen to fail on a bad input.
+- ``early_constraints.rst``: the constraints under the early sign-off check.
