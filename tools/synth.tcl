@@ -41,7 +41,12 @@ if {[llength $clock_gates]} {
 # Build and reports
 # ============================================================================
 
-synthesize -effort medium
+# Inner stages guide the equivalence check; they leave the netlist as it is.
+set stage_options {}
+if {[info exists ::env(STAGES_DIR)]} {
+    set stage_options [list -stages $::env(STAGES_DIR)]
+}
+synthesize -effort medium {*}$stage_options
 
 report_results      > $out_dir/synth_results.txt
 report_cell_usage   > $out_dir/synth_cells.txt
