@@ -119,5 +119,17 @@ check-floorplan-%: $(BUILD)/%/4_place.odb
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# Drawn by the open layout viewer from the placed DEF
+picture-%: $(BUILD)/%/4_place.odb
+	$(call PNR_ENV,$*) STAGE=4_place IMAGE=$(BUILD)/$*/4_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
 FORCE:
 .PHONY: FORCE $(STAGES) abstract check-floorplan
+
+# Equivalence of each level's last netlist with its RTL
+include tools/equiv.mk

@@ -78,3 +78,4 @@ estimate_parasitics -placement
 report_stage 4_place
 
 save_stage 4_place
+write_def $::build_dir/4_place.def
