@@ -64,11 +64,12 @@ set_input_delay  {*}$outside -min 0   [get_ports txb_in*]
 set_output_delay {*}$outside -max 320 [get_ports txb_out*]
 set_output_delay {*}$outside -min 0   [get_ports txb_out*]
 
-# The scan ports carry nothing in func, so they get the whole cycle there and the tester's budget in shift.
+# The scan ports carry nothing in func and keep all but 10 ps of the cycle there; in shift they get the
+# tester's budget. A zero delay would read as no budget at all.
 if {$mode eq "shift"} {
     set scan_budget 5000
 } else {
-    set scan_budget 0
+    set scan_budget 10
 }
 set core_scan_inputs  [get_ports scan_en]
 set core_scan_outputs {}

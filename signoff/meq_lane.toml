@@ -41,9 +41,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Data ports keep their func budget in shift, where the clock is 10 ns
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 

@@ -24,6 +24,48 @@ name = "shift"
 sdc  = ["constraints/meq_slice.sdc"]
 
 # ============================================================================
+# Port budgets beyond the locked ones
+# ============================================================================
+
+# Scan ports carry nothing in func and keep nearly the whole cycle there
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.010]
+output_ns = [0.0, 0.010]
+
+# Data ports keep their func budgets in shift, where the clocks run at 10 ns
+[[timing.port]]
+name      = ["smp_data*", "smp_valid", "smp_frame"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.284]
+
+[[timing.port]]
+name      = ["eq_data*", "eq_valid", "eq_frame"]
+modes     = ["shift"]
+output_ns = [0.0, 0.284]
+
+[[timing.port]]
+name      = "txb_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.320]
+
+[[timing.port]]
+name      = "txb_out*"
+modes     = ["shift"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name      = ["rp_req", "rp_write", "rp_addr*", "rp_wdata*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["rp_ack", "rp_rdata*"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+# ============================================================================
 # Hardened partitions and memories
 # ============================================================================
 

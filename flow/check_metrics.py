@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_metrics.py    Flow slack and overflow gate against the pending list
+# ----------------------------------------------------------------------------
+
+import os
+import sys
+
+LEVELS = ["meq_lane", "meq_corr", "meq_slice"]
+STAGES = ["4_place", "5_groute"]
+LIMITS = [("setup_wns_ps", "min", 0.0), ("hold_wns_ps", "min", 0.0), ("overflow", "max", 0.0)]
+
+
+def read_pending(path):
+    keys = set()
+    if not os.path.exists(path):
+        return keys
+    for line in open(path):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def read_metrics(path):
+    figures = {}
+    for line in open(path):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 2:
+            raise ValueError(f"{path}: unparsed line: {line.rstrip()}")
+        figures[fields[0]] = float(fields[1])
+    return figures
+
+
+def main():
+    build = sys.argv[1] if len(sys.argv) > 1 else "build"
+    pending = read_pending("signoff/pending")
+    failures = 0
+    for level in LEVELS:
+        for stage in STAGES:
+            path = os.path.join(build, level, f"{stage}.metrics")
+            try:
+                figures = read_metrics(path)
+            except (OSError, ValueError) as error:
+                print(f"FAIL {level} {stage}: {error}")
+                failures += 1
+                continue
+            for name, sense, bound in LIMITS:
+                if name not in figures:
+                    if name == "overflow" and stage == "4_place":
+                        continue
+                    print(f"FAIL {level} {stage}: no {name} in {path}")
+                    failures += 1
+                    continue
+                value = figures[name]
+                missed = value < bound if sense == "min" else value > bound
+                key = f"flow_{level}_{stage}_{name}"
+                if not missed:
+                    print(f"pass {level} {stage} {name} {value:g}")
+                elif key in pending:
+                    print(f"open {level} {stage} {name} {value:g} (pending {key})")
+                else:
+                    print(f"FAIL {level} {stage} {name} {value:g}: not in signoff/pending as {key}")
+                    failures += 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
