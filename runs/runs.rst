@@ -50,7 +50,17 @@ S4    meq_slice groute -19.7 -34.9     -84.8  -2289     0.9   450      --   13,1
 S5    meq_slice groute -16.0 -66.4     -74.5  -2006     12.6  10,039   --   13,663  80.5
 S6    meq_slice groute 43.3  0         -28.5  -243      19.9  225      --   9,410   79.9
 S7    meq_slice groute 60.1  0         -21.4  -169      19.6  316      --   9,518   80.1
+C1    meq_lane  groute 6.1   0         1.6    0         25.0  1        --   44,908  65.3
+C1    meq_corr  groute 23.7  0         14.1   0         19.5  4        --   43,911  65.7
+C1    meq_slice groute 60.3  0         -9.2   -27.7     19.7  267      --   9,808   80.1
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
+
+Run C1 is the whole flow from an empty build folder at commit 0f94463, as
+continuous integration runs it; it took 38 s for all three levels on 12 cores.
+Its top gives the slice's scan ports a 10 ps budget in func, where run S7 had
+a zero delay that the sign-off constraint check does not take as a budget. The
+placement came out differently, and the sample fan-out to ``u_lane3`` misses by
+9.2 ps at global route, against 21.4 ps in S7.
 
 3. Sizes
 ========

@@ -23,10 +23,10 @@ registers kept and the clock gates instantiated. The counts are listed below.
    5        25,559                    lane trial synthesis
    6        31,646                    lane trial synthesis
    7        35,983       34,336       lane and correlator trials
-   8        42,037       38,030       flow synthesis, commit de921ca
+   8        42,037       39,526       flow synthesis, run C1 (commit 0f94463)
    ======== ============ ============ ===============================
 
-The top's own logic is 4,232 cells at N_TAPS = 8 (flow synthesis), against the
+The top's own logic is 4,237 cells at N_TAPS = 8 (run C1), against the
 27,000 planned. It holds the registers and control of the plan and nothing else,
 and the plan's figure had counted on more of the top.
 
@@ -35,9 +35,11 @@ and the plan's figure had counted on more of the top.
 
 Every value gives fewer lane cells than the planned 64,000, so N_TAPS = 8, the
 largest and nearest value, was chosen. The design was neither padded nor cut. The
-corrected sizes at N_TAPS = 8 are 42,000 cells a lane, 38,000 for the correlator
-and 4,200 for the top, about 210,000 synthesized and 233,000 placed with taps,
-buffers and fill (placement run of commit de921ca). The specification's level
+corrected sizes at N_TAPS = 8 are 42,000 cells a lane, 39,500 for the correlator
+and 4,200 for the top, about 212,000 synthesized and 233,000 placed with taps and
+repair buffers (run C1). The correlator's count rose from 38,030 to 39,526 when
+the constraints took scan_en out of the func timing, which let synthesis size
+the data paths alone. The specification's level
 table carries these figures.
 
 The locked limits give planned sizes of 128,000, 72,000 and 54,000 cells, twice
