@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# sim.mk    Scan shift and reset X checks in the simulator
+# ----------------------------------------------------------------------------
+
+SIM_DIR       ?= $(BUILD)/sim
+SIM_RUN        = $(SIM_TOOL) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps
+KIT_MODELS    := $(PLATFORM)/verilog/stdcell
+MEMORY_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v
+
+# A run passes only on a clean exit whose last line is the bench's pass line.
+define sim_verdict
+	@tail -n 1 $(1) | grep -q '^$(2) PASS' || { tail -n 40 $(1); echo "failed: $(1)"; exit 1; }
+	@tail -n 1 $(1)
+endef
+
+# ============================================================================
+# Cell models
+# ============================================================================
+
+# The kit gives logic models of its RVT cells only. The LVT cells have the same
+# functions, so renamed copies of the RVT models stand in for them.
+RVT_MODELS = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)
+
+$(SIM_DIR)/cells/models.f: $(RVT_MODELS)
+	@test -n "$(RVT_MODELS)" || { echo "no cell models in $(KIT_MODELS)"; exit 1; }
+	mkdir -p $(dir $@)
+	rm -f $@
+	for model in $(RVT_MODELS); do \
+	  copy=$(dir $@)$$(basename $$model | sed 's/_RVT_/_LVT_/'); \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $$copy; \
+	  echo "-v $$model" >> $@; \
+	  echo "-v $$copy" >> $@; \
+	done
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_CHAINS_meq_lane   := 4
+SCAN_CHAINS_meq_corr   := 4
+SCAN_CHAINS_meq_slice  := 24
+SCAN_DEFINES_meq_slice := +define+SCAN_PORT_CLOCK
+
+# The slice runs with its partitions' placed netlists linked in, so chains 0 to 19 are shifted through them.
+SCAN_LINKED_meq_slice  := meq_lane meq_corr
+
+# SCAN_NETLIST_LEVEL points a run at another netlist of that level.
+scan_netlist = $(or $(SCAN_NETLIST_$(1)),$(SIM_DIR)/scan/$(1)/4_place.v)
+scan_levels  = $(SCAN_LINKED_$(1)) $(1)
+
+$(SIM_DIR)/scan/%/4_place.v: $(BUILD)/%/4_place.odb flow/write_netlist.tcl
+	mkdir -p $(dir $@)
+	$(call PNR_ENV,$*) NETLIST_FILE=$@ $(PNR_RUN) -log $(dir $@)write_netlist.log flow/write_netlist.tcl > /dev/null
+
+define scan_rule
+scan-sim-$(1): $(SIM_DIR)/cells/models.f tests/scan/scan_shift_tb.sv tests/scan/chain_plan.py \
+               $(foreach level,$(call scan_levels,$(1)),$(call scan_netlist,$(level)) $(BUILD)/$(level)/place.log)
+	mkdir -p $(SIM_DIR)/scan/$(1)
+	python3 tests/scan/chain_plan.py --level $(1) --chains $(SCAN_CHAINS_$(1)) --out $(SIM_DIR)/scan/$(1)/chains.f \
+	  $(foreach level,$(call scan_levels,$(1)),--log $(level)=$(BUILD)/$(level)/place.log --netlist $(level)=$(call scan_netlist,$(level)))
+	$(SIM_RUN) -nospecify -f $(SIM_DIR)/cells/models.f $(addprefix -v ,$(MEMORY_MODELS)) \
+	  $(foreach level,$(call scan_levels,$(1)),$(call scan_netlist,$(level))) tests/scan/scan_shift_tb.sv \
+	  --top scan_shift_tb -f $(SIM_DIR)/scan/$(1)/chains.f \
+	  +define+SCAN_TOP=$(1) +define+SCAN_CHAINS=$(SCAN_CHAINS_$(1)) $(SCAN_DEFINES_$(1)) \
+	  > $(SIM_DIR)/scan/$(1)/scan.log 2>&1 || { tail -n 40 $(SIM_DIR)/scan/$(1)/scan.log; exit 1; }
+	$(call sim_verdict,$(SIM_DIR)/scan/$(1)/scan.log,SCAN)
+
+.PHONY: scan-sim-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
+
+scan-sim: $(addprefix scan-sim-,$(LEVELS))
+
+# ============================================================================
+# Reset X check
+# ============================================================================
+
+# Two phases of rp_clk against clk: in the first the 16 clk cycles of rst_n last
+# longest, in the second its 3 rp_clk cycles.
+XCHECK_PHASES   := 1.313 3.9
+XCHECK_NETLISTS  = $(foreach level,$(PARTITIONS) meq_slice,$(BUILD)/$(level)/1_synth.v)
+
+xcheck-rtl: tests/xcheck/slice_xcheck_tb.sv
+	mkdir -p $(SIM_DIR)/xcheck
+	for phase in $(XCHECK_PHASES); do \
+	  log=$(SIM_DIR)/xcheck/rtl_$$phase.log; \
+	  $(SIM_RUN) tb/models/ICGx1_ASAP7_75t_L.v $(MEMORY_MODELS) $(RTL_FILES) tests/xcheck/slice_xcheck_tb.sv \
+	    --top slice_xcheck_tb +rp_phase_ns=$$phase > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
+	  tail -n 1 $$log | grep -q '^XCHECK PASS' || { tail -n 40 $$log; exit 1; }; \
+	  echo "rtl, rp_clk phase $$phase: $$(tail -n 1 $$log)"; \
+	done
+
+# Synthesized netlists of all three levels, on the kit's models of every cell
+xcheck-netlist: $(SIM_DIR)/cells/models.f tests/xcheck/slice_xcheck_tb.sv $(XCHECK_NETLISTS)
+	mkdir -p $(SIM_DIR)/xcheck
+	for phase in $(XCHECK_PHASES); do \
+	  log=$(SIM_DIR)/xcheck/netlist_$$phase.log; \
+	  $(SIM_RUN) -nospecify -f $(SIM_DIR)/cells/models.f $(addprefix -v ,$(MEMORY_MODELS)) $(XCHECK_NETLISTS) \
+	    tests/xcheck/slice_xcheck_tb.sv --top slice_xcheck_tb +rp_phase_ns=$$phase > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
+	  tail -n 1 $$log | grep -q '^XCHECK PASS' || { tail -n 40 $$log; exit 1; }; \
+	  echo "netlist, rp_clk phase $$phase: $$(tail -n 1 $$log)"; \
+	done
+
+xcheck: xcheck-rtl xcheck-netlist
+
+.PHONY: scan-sim xcheck xcheck-rtl xcheck-netlist
