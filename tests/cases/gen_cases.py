@@ -676,6 +676,17 @@ def case_markers():
         case.read(addr)
     case.read_taps(lanes=[1, 2])
     case.sync()
+
+    # a marker on every beat with training off carries FRAMES into its high byte and on to saturation
+    configure(case, ctrl=0)
+    case.sync()
+    case.beats(np.zeros((0x10000, 4, 8), dtype=np.int64), markers=range(0x10000))
+    case.idle(20)
+    case.sync()
+    case.read(mm.ADDR_FRAMES)
+    case.write(mm.ADDR_FRAMES, 0)
+    case.read(mm.ADDR_FRAMES)
+    case.sync()
     return case.finish()
 
 
@@ -711,6 +722,19 @@ def case_corr_lags():
         else:
             case.read_taps(lanes=[delay % 4], indices=range(4 * N))
         case.sync()
+
+    # the sequence block negated takes the matched-filter taps to their negative limit
+    configure(case, ctrl=1, eq_cfg=eq_cfg_word(7, 0, 0, 64))
+    case.sync()
+    pattern = np.zeros((4, 2048), dtype=np.int64)
+    for r in range(4):
+        pattern[r] = np.clip(-16 * np.repeat(seq_symbols[r], 2) + (r - 2) * 3, -32, 31)
+    beats = np.concatenate([pattern.reshape(4, 256, 8).transpose(1, 0, 2), random_beats(case, 324)])
+    case.beats(beats, markers=(0,))
+    case.idle(20)
+    case.sync()
+    case.read_taps()
+    case.sync()
 
     # pilot-aligned samples with a small output make every update of the own rail positive,
     # which drives those accumulators into saturation
