@@ -287,7 +287,11 @@ Clock gates are instantiated through a wrapper around ``ICGx1`` with its test en
 on ``scan_en``. The wrapper's enable is the functional enable or the domain's
 synchronous reset, so every gated register with a reset value takes it. Gates stand
 on the LMS accumulators, the correlator accumulators, the shadow taps, the pipeline
-registers behind ``smp_valid`` and the register file.
+registers behind ``smp_valid`` and the register file. The lanes' S1 sample register
+is the exception. Its enable would come straight from the ``smp_valid`` pin, and
+both a gate, clocked well ahead of its registers, and an enable fanned out to 360
+registers take more than the port budget leaves. S1 therefore takes every beat,
+and the history register behind it follows the registered valid.
 
 4.4 Modes and scan
 ------------------

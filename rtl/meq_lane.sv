@@ -62,7 +62,6 @@ module meq_lane
 
   meq_lane_input u_input (
     .clk            (clk),
-    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .smp_data       (smp_data),
     .smp_valid      (smp_valid),

@@ -6,7 +6,6 @@ module meq_lane_input
   import meq_pkg::*;
 (
   input  logic                                          clk,
-  input  logic                                          scan_en,
 
   // Pins
   input  logic                                          rst_n,
@@ -92,29 +91,23 @@ module meq_lane_input
   // Sample register S1 and history P
   // ==========================================================================
 
-  // The history is clocked with S1, so it always holds the tail of the valid
-  // beat before the one in S1, across any gap in smp_valid.
   localparam int RAIL_BITS = SAMPLES * SAMPLE_BITS;
 
-  logic                                           sample_clk;
   logic [BEAT_BITS-1:0]                           samples;
   logic [RAILS-1:0][HISTORY-1:0][SAMPLE_BITS-1:0] history;
 
-  meq_clock_gate u_sample_gate (
-    .clk       (clk),
-    .enable    (smp_valid),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (sample_clk)
-  );
+  // S1 takes every beat, valid or not, so smp_valid only reaches its own pin
+  // register. The history follows the registered valid instead: it holds the
+  // tail of the last valid beat before the one in S1, across any gap.
+  always_ff @(posedge clk) begin
+    samples <= smp_data;
+  end
 
-  always_ff @(posedge sample_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
-      samples <= '0;
       history <= '0;
     end
-    else begin
-      samples <= smp_data;
+    else if (beat_valid) begin
       for (int r = 0; r < RAILS; r++) begin
         for (int i = 0; i < HISTORY; i++) begin
           history[r][i] <= samples[RAIL_BITS * r + SAMPLE_BITS * (SAMPLES - HISTORY + i) +: SAMPLE_BITS];
