@@ -9,8 +9,10 @@ RTL_DIR    ?= rtl
 LEVELS     := meq_lane meq_corr meq_slice
 PARTITIONS := meq_lane meq_corr
 STAGES     := synth floorplan pdn place groute
+BACK_END   := cts route final
 PLATFORM   := /opt/orfs/flow/platforms/asap7
 LIB_DIR    := $(PLATFORM)/lib/NLDM
+PYTHON_EXE ?= python3
 
 # ============================================================================
 # Inputs
@@ -24,6 +26,7 @@ SS_LIBS     = $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21112
                                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MEMORY_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 FLOW_COMMON = flow/setup.tcl tools/tools.mk
+GDS_FILES   = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Partition views that the top reads as hardened macros
 BLOCK_VIEWS_meq_slice = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part))
@@ -34,13 +37,19 @@ inputs_floorplan = $(BUILD)/$(1)/1_synth.v constraints/$(1).sdc flow/$(1).tcl fl
 inputs_pdn       = $(BUILD)/$(1)/2_floorplan.odb flow/$(1).tcl flow/pdn.tcl $(FLOW_COMMON)
 inputs_place     = $(BUILD)/$(1)/3_pdn.odb constraints/$(1).sdc flow/$(1).tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/reports.tcl $(FLOW_COMMON)
 inputs_groute    = $(BUILD)/$(1)/4_place.odb flow/$(1).tcl flow/groute.tcl flow/reports.tcl $(FLOW_COMMON)
-inputs_abstract  = $(BUILD)/$(1)/4_place.odb constraints/$(1).sdc flow/abstract.tcl $(FLOW_COMMON)
+inputs_cts       = $(BUILD)/$(1)/4_place.odb constraints/$(1).sdc flow/$(1).tcl flow/cts.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON)
+inputs_route     = $(BUILD)/$(1)/6_cts.odb constraints/$(1).sdc flow/$(1).tcl flow/route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON)
+inputs_final     = $(BUILD)/$(1)/7_route.odb flow/final.tcl flow/merge_gds.py $(GDS_FILES) $(FLOW_COMMON)
+inputs_abstract  = $(BUILD)/$(1)/6_final.odb constraints/$(1).sdc flow/abstract.tcl $(FLOW_COMMON)
 
 output_synth     = 1_synth.v
 output_floorplan = 2_floorplan.odb
 output_pdn       = 3_pdn.odb
 output_place     = 4_place.odb
 output_groute    = 5_groute.odb
+output_cts       = 6_cts.odb
+output_route     = 7_route.odb
+output_final     = 6_final.gds
 output_abstract  = $(1).lef
 
 previous_synth     = $(BLOCK_FILES_$(1))
@@ -48,7 +57,10 @@ previous_floorplan = $(BUILD)/$(1)/1_synth.v $(BLOCK_FILES_$(1))
 previous_pdn       = $(BUILD)/$(1)/2_floorplan.odb
 previous_place     = $(BUILD)/$(1)/3_pdn.odb
 previous_groute    = $(BUILD)/$(1)/4_place.odb
-previous_abstract  = $(BUILD)/$(1)/4_place.odb
+previous_cts       = $(BUILD)/$(1)/4_place.odb
+previous_route     = $(BUILD)/$(1)/6_cts.odb
+previous_final     = $(BUILD)/$(1)/7_route.odb
+previous_abstract  = $(BUILD)/$(1)/6_final.gds
 
 # ============================================================================
 # Stamps
@@ -79,7 +91,18 @@ define recipe_pnr
 	$(PNR_ENV) $(PNR_RUN) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null
 endef
 
-# One session a corner, from constraints without the port drivers, which name the slow library.
+# The memories ship without a layout, so their cells stay empty in the GDS.
+define recipe_final
+	$(call recipe_pnr,$(1),final)
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/$(1)/6_final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
+	        $(PLATFORM)/lef/fakeram7_256x32.lef \
+	  --gds $(GDS_FILES) --allow-empty 'fakeram.*' --out $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/merge_gds.log 2>&1
+endef
+
+# One session a corner, from the routed layout and from constraints without the port drivers, which name the
+# slow library.
 define recipe_abstract
 	grep -v set_driving_cell constraints/$(1).sdc > $(BUILD)/$(1)/abstract.sdc
 	for corner in SS FF TT; do \
@@ -93,14 +116,14 @@ $(BUILD)/$(1)/$(2).stamp: $(call previous_$(2),$(1)) FORCE
 	$$(call hash_inputs,$$@,$(call inputs_$(2),$(1)))
 
 $(BUILD)/$(1)/$(call output_$(2),$(1)): $(BUILD)/$(1)/$(2).stamp
-	$(if $(filter synth,$(2)),$(call recipe_synth,$(1)),$(if $(filter abstract,$(2)),$(call recipe_abstract,$(1)),$(call recipe_pnr,$(1),$(2))))
+	$(if $(filter synth abstract final,$(2)),$(call recipe_$(2),$(1)),$(call recipe_pnr,$(1),$(2)))
 
 $(2)-$(1): $(BUILD)/$(1)/$(call output_$(2),$(1))
 .PHONY: $(2)-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
-$(foreach part,$(PARTITIONS),$(eval $(call stage_rule,$(part),abstract)))
+$(foreach part,$(PARTITIONS),$(foreach stage,$(BACK_END) abstract,$(eval $(call stage_rule,$(part),$(stage)))))
 
 # The top's synthesis reads the partitions' views.
 $(foreach view,$(BLOCK_VIEWS_meq_slice),$(eval $(view)_ss.lib $(view)_ff.lib $(view)_tt.lib: $(view).lef))
@@ -112,6 +135,7 @@ $(BUILD)/meq_corr/meq_corr.lef: $(BUILD)/meq_corr/abstract.stamp
 # ============================================================================
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+$(foreach stage,$(BACK_END),$(eval $(stage): $(foreach part,$(PARTITIONS),$(stage)-$(part))))
 abstract: $(foreach part,$(PARTITIONS),abstract-$(part))
 
 check-floorplan-%: $(BUILD)/%/4_place.odb
@@ -129,7 +153,10 @@ picture-%: $(BUILD)/%/4_place.odb
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
 FORCE:
-.PHONY: FORCE $(STAGES) abstract check-floorplan
+.PHONY: FORCE $(STAGES) $(BACK_END) abstract check-floorplan
 
 # Equivalence of each level's last netlist with its RTL
 include tools/equiv.mk
+
+# Scan shift and reset X simulations
+include tools/sim.mk

@@ -4,8 +4,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage $build_dir/4_place.odb
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage $build_dir/6_final.odb
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set view $build_dir/$design
 set name ${design}_[string tolower $corner]

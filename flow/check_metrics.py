@@ -6,9 +6,13 @@
 import os
 import sys
 
-LEVELS = ["meq_lane", "meq_corr", "meq_slice"]
-STAGES = ["4_place", "5_groute"]
-LIMITS = [("setup_wns_ps", "min", 0.0), ("hold_wns_ps", "min", 0.0), ("overflow", "max", 0.0)]
+STAGES = {
+    "meq_lane":  ["4_place", "5_groute", "6_cts", "7_route"],
+    "meq_corr":  ["4_place", "5_groute", "6_cts", "7_route"],
+    "meq_slice": ["4_place", "5_groute"],
+}
+LIMITS = [("setup_wns_ps", "min", 0.0), ("hold_wns_ps", "min", 0.0), ("overflow", "max", 0.0), ("drc", "max", 0.0)]
+OPTIONAL = {("overflow", "4_place"), ("overflow", "6_cts"), ("drc", "4_place"), ("drc", "5_groute"), ("drc", "6_cts")}
 
 
 def read_pending(path):
@@ -38,8 +42,8 @@ def main():
     build = sys.argv[1] if len(sys.argv) > 1 else "build"
     pending = read_pending("signoff/pending")
     failures = 0
-    for level in LEVELS:
-        for stage in STAGES:
+    for level, stages in STAGES.items():
+        for stage in stages:
             path = os.path.join(build, level, f"{stage}.metrics")
             try:
                 figures = read_metrics(path)
@@ -49,7 +53,7 @@ def main():
                 continue
             for name, sense, bound in LIMITS:
                 if name not in figures:
-                    if name == "overflow" and stage == "4_place":
+                    if (name, stage) in OPTIONAL:
                         continue
                     print(f"FAIL {level} {stage}: no {name} in {path}")
                     failures += 1

@@ -108,6 +108,15 @@ if {[info exists macros(column_master)]} {
     }
     foreach inst [insts_of $macros(north_master)] {
         lassign [macro_size $inst] width height
+        if {$macros(north_orient) eq "R0"} {
+            # Upright in the north-east corner, with its pins facing west to the logic. The M4 pins stay on the
+            # M4 tracks only with the memory's base on a multiple of their 48 nm pitch.
+            set x [expr {floor(($core_x2 - $width) / $site_w) * $site_w}]
+            set y [expr {floor(($core_y2 - $height) / 0.048) * 0.048}]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macros(north_orient)
+            keepout [expr {$x - $macros(pin_keepout)}] $y $x [expr {$y + $height}] 1
+            continue
+        }
         # Turned a quarter, the memory is as wide as it was tall, with its pins on the south edge; it sits in the
         # north-east corner, clear of the column and its keep-out.
         set x [expr {$core_x2 - $height}]

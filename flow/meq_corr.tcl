@@ -21,11 +21,13 @@ set pins(bands) {
 }
 
 # Capture memories stand in a column on the west side and the sequence memory on the north side, each with its
-# pins turned towards the logic. The keep-out in front of the pins leaves room for hold buffers.
+# pins turned towards the logic. The keep-out in front of the pins leaves room for hold buffers. The sequence
+# memory stands upright in the north-east corner: turned a quarter, its M4 pins lie in a row along M4's own
+# direction, and the detailed router finds no way into them.
 set macros(column_master) fakeram_256x64
 set macros(column_orient) MY
 set macros(north_master)  fakeram7_256x32
-set macros(north_orient)  R90
+set macros(north_orient)  R0
 set macros(spacing)       2.16
 set macros(pin_keepout)   6.0
 
@@ -49,6 +51,14 @@ set place(density)   0.70
 
 set scan(chains)     {0 1 2 3}
 set scan(columns)    8
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set cts(max_skew)    30
+set cts(max_slew)    50
+set cts(hold_margin) 8
 
 # ============================================================================
 # Routing

@@ -49,14 +49,27 @@ set pdn(mesh_width)  1.6
 set pdn(m8_pitch)    10.8
 set pdn(m9_pitch)    21.6
 
+# Eight columns of cuts make a stack 0.58 um wide on M7, nine tracks, against 1.6 um at full strap width.
+set pdn(stack_columns) 8
+
 # ============================================================================
 # Placement
 # ============================================================================
 
 set place(density)   0.60
 
+# Routed channel wires carry about a third more capacitance than the placement estimate, which cost the
+# sample fan-out to u_lane3 about 70 ps between placement and global route; setup repair aims that far past zero.
+set place(setup_margin) 70
+
 # Transmit stage 1 drives stage 2 across the partitions on M7.
 set place(unbuffered_from) {u_transmit.stage*}
+
+# Both transmit stages stand bit by bit under their pins: flop, port and edge.
+set place(columns) {
+    {u_transmit.stage*   txb_in  bottom}
+    {u_transmit.txb_out* txb_out top}
+}
 
 # ============================================================================
 # Scan

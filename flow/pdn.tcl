@@ -66,8 +66,11 @@ if {$floorplan(kind) eq "top"} {
         if {![[$inst getMaster] isBlock]} continue
         [$inst getMaster] getName
     }]]
+    # Each stack from M9 down to a partition's M6 pin blocks M7 over its width, and M7 carries the transmit bus
+    # over the partitions. Plain cuts in a few columns keep the stacks narrow; wide V6 cuts span the whole strap.
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $blocks -halo {0.5 0.5 0.5 0.5}
-    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078} \
+        -dont_use_vias {widePWR} -max_columns $pdn(stack_columns)
 }
 
 pdngen

@@ -9,10 +9,92 @@ load_stage $build_dir/3_pdn.odb
 set_dont_use $repair_dont_use
 
 # ============================================================================
+# Bus columns
+# ============================================================================
+
+# Each bit's flop, with the inverter on its QN beside it, stands under the bit's pin. The bits fill a few
+# rows from the pin's edge in turn, so that neighbours in a row are one slot apart and the bus crosses the
+# partitions straight on M7. The global placer would pile them into mounds and crowd some columns.
+proc place_columns {pattern port edge} {
+    set block  [ord::get_db_block]
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_h  [[[lindex [$block getRows] 0] getSite] getHeight]
+
+    set bits {}
+    set slot 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        # Flop names keep the escapes of the netlist: u_transmit.stage\[7\]$_DFF_P_.
+        if {![regexp {\[(\d+)\\?\]} [$inst getName] -> index]} continue
+        set cells [list $inst]
+        set qn [[$inst findITerm QN] getNet]
+        if {$qn ne "NULL"} {
+            foreach term [$qn getITerms] {
+                set load [$term getInst]
+                if {[$term isInputSignal] && [string match *INV* [[$load getMaster] getName]]} {
+                    lappend cells $load
+                    break
+                }
+            }
+        }
+
+        # The inverter joins its flop's region, which keeps other cells out.
+        set group [$inst getGroup]
+        foreach cell [lrange $cells 1 end] {
+            if {$group ne "NULL" && [$cell getGroup] eq "NULL"} { $group addInst $cell }
+        }
+        set bterm [$block findBTerm "$port\[$index\]"]
+        if {$bterm eq "NULL"} { error "place: no port $port\[$index\] for [$inst getName]" }
+        set box [$bterm getBBox]
+        set width [tcl::mathop::+ {*}[lmap cell $cells { [$cell getMaster] getWidth }]]
+        set slot [expr {max($slot, $width)}]
+        lappend bits [list [expr {([$box xMin] + [$box xMax]) / 2}] $cells]
+    }
+    if {[llength $bits] < 2} { error "place: $pattern matches no bus" }
+    set bits [lsort -integer -index 0 $bits]
+
+    set pitch [expr {double([lindex $bits end 0] - [lindex $bits 0 0]) / ([llength $bits] - 1)}]
+    set rows  [expr {int(ceil(($slot + $site_w) / $pitch))}]
+    set core  [$block getCoreArea]
+    set orients [dict create]
+    foreach row [$block getRows] { dict set orients [lindex [$row getOrigin] 1] [$row getOrient] }
+
+    set rank 0
+    foreach bit $bits {
+        lassign $bit center cells
+        set step [expr {$rank % $rows}]
+        if {$edge eq "bottom"} {
+            set y [expr {[$core yMin] + $step * $row_h}]
+        } else {
+            set y [expr {[$core yMax] - ($step + 1) * $row_h}]
+        }
+        set x [expr {[$core xMin] + round(($center - $slot / 2.0 - [$core xMin]) / $site_w) * $site_w}]
+        foreach cell $cells {
+            $cell setLocation $x $y
+            $cell setOrient [dict get $orients $y]
+            $cell setPlacementStatus PLACED
+            set x [expr {$x + [[$cell getMaster] getWidth]}]
+        }
+        incr rank
+    }
+    puts [format "place: %d bits of %s in %d rows at the %s edge, %.3f um apart" \
+              [llength $bits] $port $rows $edge [expr {$pitch / $dbu}]]
+}
+
+proc place_bus_columns {} {
+    if {![info exists ::place(columns)]} return
+    foreach column $::place(columns) {
+        place_columns {*}$column
+    }
+}
+
+# ============================================================================
 # First placement and scan chains
 # ============================================================================
 
 global_placement -skip_io -density $place(density)
+place_bus_columns
 source $flow_dir/scan_stitch.tcl
 
 # ============================================================================
@@ -60,6 +142,7 @@ if {[info exists place(unbuffered_from)]} {
 # ============================================================================
 
 global_placement -timing_driven -density $place(density)
+place_bus_columns
 
 estimate_parasitics -placement
 repair_design
@@ -70,7 +153,15 @@ detailed_placement
 # ============================================================================
 
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+set margin_args {}
+if {[info exists place(setup_margin)]} {
+    set margin_args [list -setup_margin $place(setup_margin)]
+}
+repair_timing -setup -repair_tns 100 {*}$margin_args
+
+# Repair moves cells along late paths, and took some transmit inverters to stage 2, which left stage 1's flop
+# to drive the wire across alone, over the slew limit. They go back beside their flops.
+place_bus_columns
 detailed_placement
 check_placement -verbose
 

@@ -15,6 +15,7 @@ proc cell_figures {} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
+        if {[$master getType] eq "CORE_SPACER"} continue
         set cell_area [expr {$cell_area + $area}]
         if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}} continue
         if {[string match TAPCELL* [$master getName]]} continue

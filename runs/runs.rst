@@ -11,8 +11,9 @@ Runs
 
 Every run below used the flow of this repository on top of commit ``fb26e26``
 (lane RTL) or a later one, with the flow files not yet committed and ``N_TAPS`` at 8 in the
-working tree from run 2 on. All runs stopped at global route, so no detailed
-route and no DRC count exist yet. Timing is at the SS corner with ideal
+working tree from run 2 on. Runs 1 to C1 and T1 to T6 stopped at global
+route; runs B1 to B10 took the partitions through the clock tree and the
+route, with a DRC count from B4 on. Timing is at the SS corner with ideal
 clocks, 5% derates, the 21 ps setup uncertainty and the 10% derate on the
 memories, whose typical-only view makes every meq_corr figure an estimate.
 The top reads the partitions through views written from their placed
@@ -53,7 +54,29 @@ S7    meq_slice groute 60.1  0         -21.4  -169      19.6  316      --   9,51
 C1    meq_lane  groute 6.1   0         1.6    0         25.0  1        --   44,908  65.3
 C1    meq_corr  groute 23.7  0         14.1   0         19.5  4        --   43,911  65.7
 C1    meq_slice groute 60.3  0         -9.2   -27.7     19.7  267      --   9,808   80.1
+T1    meq_slice groute 132.3 0         54.5   0         19.8  160      --   9,419   80.1
+T2    meq_slice groute 125.6 0         61.3   0         19.6  16       --   9,310   80.2
+T3    meq_slice groute 125.6 0         52.0   0         19.6  1        --   9,310   80.2
+T4    meq_slice groute 122.2 0         75.5   0         19.7  16       --   9,285   80.3
+T5    meq_slice groute 72.3  0         18.0   0         20.3  48       --   9,467   80.3
+T6    meq_slice groute 107.5 0         14.6   0         19.5  2        --   9,402   80.4
+B1    meq_lane  cts    -42.9 -49.7     --     --        8.0   --       --   45,911  66.6
+B1    meq_corr  cts    -45.0 -51.9     --     --        8.2   --       --   45,240  66.4
+B2    meq_lane  cts    -40.1 -40.1     --     --        8.0   --       --   45,811  66.5
+B2    meq_corr  cts    -30.3 -30.3     --     --        8.1   --       --   44,575  65.9
+B3    meq_lane  cts    -42.5 -42.5     --     --        6.6   --       --   45,106  66.8
+B3    meq_corr  cts    17.0  0         --     --        8.1   --       --   44,718  66.4
+B4    meq_lane  route  -27.6 -27.6     --     --        8.9   0        0    45,574  67.3
+B7    meq_corr  route  21.5  0         --     --        10.9  1        0    45,280  66.7
+B9    meq_lane  route  -25.2 -6,333    --     --        2.9   2        0    43,833  65.9
+B10   meq_lane  route  -12.8 -1,796    --     --        13.1  2        0    44,220  66.3
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
+
+For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
+func, the hold column is the worst hold slack at FF after repair in func and
+shift, the overflow is that of the route stage's own global route, and the
+cells leave out taps and fillers. Runs B9 and B10 read the lane's RTL with S1
+held through its enable in place of the sample gate.
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.
@@ -61,6 +84,12 @@ Its top gives the slice's scan ports a 10 ps budget in func, where run S7 had
 a zero delay that the sign-off constraint check does not take as a budget. The
 placement came out differently, and the sample fan-out to ``u_lane3`` misses by
 9.2 ps at global route, against 21.4 ps in S7.
+
+Runs T1 to T4 took the top from C1 with the partition views of C1: narrower
+supply stacks over the partitions, a setup margin at placement, and the
+transmit stages placed bit by bit under their pins. T5 is T4's flow after
+the lane's timing views were written again from the routed lane, and T6
+after the correlator's were too.
 
 3. Sizes
 ========
@@ -90,3 +119,7 @@ The runs that decided something have a record of their own:
   channels of the top.
 - ``check_floorplan.rst``: the floorplan check seen to fail on a bad input.
 - ``early_constraints.rst``: the constraints under the early sign-off check.
+- ``backend.rst``: runs B1 to B11, the clock tree and the route of the
+  partitions, and their sign-off.
+- ``slice_congestion.rst``: runs T1 to T6, M7 over the partitions and the
+  sample fan-out at global route.

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# final.tcl    Final database, DEF and netlist of a partition
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_db $build_dir/7_route.odb
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+# Taps and fillers have no logic view.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                             FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $build_dir/6_final.v

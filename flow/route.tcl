@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# route.tcl    Global and detailed route, fill and routed timing
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/reports.tcl
+source $flow_dir/scenes.tcl
+
+set ::clock_tree_built 1
+load_scenes $build_dir/6_cts.odb
+set_dont_use [lsearch -all -inline -not $repair_dont_use SDF*]
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+with_output_to_variable route_log {
+    global_route -verbose -allow_congestion -congestion_report_file $build_dir/7_route.congestion.rpt
+}
+puts $route_log
+
+# Same totals line as in the global route stage
+set overflow ""
+foreach line [split $route_log \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+        set overflow $total
+    }
+}
+if {$overflow eq ""} {
+    error "route: no overflow total in the router's report"
+}
+# Edges over the adjusted capacity that still have free tracks are left to the detailed router, which counts
+# what remains; edges short of real tracks stop the stage.
+if {$overflow > 0 && ![regexp {all have free tracks} $route_log]} {
+    error "route: $overflow overflowed edges after global route, some without free tracks"
+}
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+global_route -end_incremental
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Signals run on M2 to M6; M1 carries only the ways into the cells' pins.
+detailed_route -bottom_routing_layer M2 -top_routing_layer $route(top_layer) \
+    -output_drc $build_dir/7_route.drc.rpt -verbose 1
+
+# ============================================================================
+# Repair on extracted wires
+# ============================================================================
+
+# Each round reroutes only the nets that it changed and is undone if it gains too little.
+repair_routed_timing -hold_margin $cts(hold_margin) \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+# ============================================================================
+# Fill and supplies
+# ============================================================================
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The router's check after fill writes one entry a violation, and an empty file when there is none.
+file delete $build_dir/7_route.drc.rpt
+detailed_route -check_only -output_drc $build_dir/7_route.drc.rpt
+if {![file exists $build_dir/7_route.drc.rpt]} {
+    error "route: the router's check wrote no report"
+}
+set report [open $build_dir/7_route.drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+set antennas [check_antennas -report_file $build_dir/7_route.antenna.rpt]
+set wiring [check_wiring]
+
+# The router's patches are dropped by extraction, so the database is written first.
+save_stage 7_route
+
+# ============================================================================
+# Routed timing
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_stage 7_route [dict merge [scene_figures] [clock_figures] \
+    [dict create overflow $overflow drc $violations antennas $antennas wiring $wiring]]
