@@ -1,8 +1,16 @@
 # ----------------------------------------------------------------------------
-# write_netlist.tcl    Placed netlist of one level as Verilog
+# write_netlist.tcl    Netlist of one level's stage as Verilog
 # ----------------------------------------------------------------------------
 
-read_db $::env(BUILD_DIR)/4_place.odb
+set stage 4_place
+if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
+read_db $::env(BUILD_DIR)/$stage.odb
 
-# Tap cells have no logic view, so the logic checks take the netlist without them.
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L} $::env(NETLIST_FILE)
+# Tap, fill and decap cells have no logic view, so the logic checks take the netlist without them.
+set physical {}
+foreach master [[ord::get_db] getLibs] {
+    foreach cell [$master getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} { lappend physical [$cell getName] }
+    }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_FILE)
