@@ -103,6 +103,15 @@ source $flow_dir/scan_stitch.tcl
 
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
+# Repair may remove a port buffer and hang the port on logic, which sign-off
+# refuses, so the buffers that buffer_ports made are kept as they are.
+foreach port [get_ports *] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+        set inst [get_cells -of_objects $pin]
+        if {[regexp {^(input|output)[0-9]+$} [get_full_name $inst]]} { set_dont_touch $inst }
+    }
+}
+
 # ============================================================================
 # Nets over the partitions
 # ============================================================================
