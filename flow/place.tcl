@@ -103,12 +103,16 @@ source $flow_dir/scan_stitch.tcl
 
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
-# Repair may remove a port buffer and hang the port on logic, which sign-off
-# refuses, so the buffers that buffer_ports made are kept as they are.
+# Rebuffering can move loads from a port buffer back onto the port, which
+# sign-off refuses, so each net between a port and its own buffer is held.
+# Ports without one (the clocks, and scan_en under case analysis) stay free.
 foreach port [get_ports *] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
-        set inst [get_cells -of_objects $pin]
-        if {[regexp {^(input|output)[0-9]+$} [get_full_name $inst]]} { set_dont_touch $inst }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net]
+    if {[llength $loads] != 1} continue
+    if {[regexp {^(input|output)[0-9]+$} [get_full_name [get_cells -of_objects [lindex $loads 0]]]]} {
+        set_dont_touch $net
     }
 }
 
