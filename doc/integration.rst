@@ -9,8 +9,10 @@ Karri-MEQ Integration Notes
 1. Hand-off
 ===========
 
-The slice is delivered as a hardened block with the views listed below. Each is
-built by ``make handoff`` from a clean checkout and lands in ``build/handoff/``.
+The slice is delivered as a hardened block with the views listed below. The
+partitions' GDS, DEF, netlist, LEF and Liberty views are built by ``make final``
+and ``make abstract`` from a clean checkout; the slice's own views follow once
+its top level is routed.
 
 .. table:: Hand-off views
 

@@ -26,7 +26,7 @@ configurations, the constraints and the flow scripts.
    ========== ====================== ================================================ ==============
    Level      Instances              Contents                                         Planned cells
    ========== ====================== ================================================ ==============
-   meq_lane   u_lane0 .. u_lane3     FIR bank, adder trees, pilot error, LMS update,  42,000 each
+   meq_lane   u_lane0 .. u_lane3     FIR bank, adder trees, pilot error, LMS update,  39,000 each
                                      tap shadow
    meq_corr   u_corr                 training capture, sequence memory, correlators,  39,500
                                      tap scaling
@@ -46,7 +46,7 @@ four symbols per clock at any N. The first plan set N to 7 with 64,000 cells a
 lane, 36,000 for the correlator and 27,000 for the top, about 320,000 placed. Trial
 synthesis gave fewer cells than that at every N from 4 to 8, so N is 8, the value
 nearest the planned size, and the table gives the sizes synthesized at N = 8,
-about 212,000 cells in all.
+about 200,000 cells in all.
 
 2. Data formats and function
 ============================

@@ -70,6 +70,9 @@ B4    meq_lane  route  -27.6 -27.6     --     --        8.9   0        0    45,5
 B7    meq_corr  route  21.5  0         --     --        10.9  1        0    45,280  66.7
 B9    meq_lane  route  -25.2 -6,333    --     --        2.9   2        0    43,833  65.9
 B10   meq_lane  route  -12.8 -1,796    --     --        13.1  2        0    44,220  66.3
+C2    meq_lane  route  7.3   0         0.7    0         7.5   2        0    45,093  69.4
+C2    meq_corr  route  21.7  0         16.2   0         9.4   1        0    44,939  66.3
+C2    meq_slice groute 116.1 0         55.1   0         19.5  6        --   --      --
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -77,6 +80,10 @@ func, the hold column is the worst hold slack at FF after repair in func and
 shift, the overflow is that of the route stage's own global route, and the
 cells leave out taps and fillers. Runs B9 and B10 read the lane's RTL with S1
 held through its enable in place of the sample gate.
+
+Run C2 is the flow at commit 1ecfd37, after the lane's sample register change
+and the port-net hold. Its partition rows give hold and cells from sign-off on
+the routed layout (``signoff_partitions.rst``); its top row is at global route.
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.
@@ -123,3 +130,7 @@ The runs that decided something have a record of their own:
   partitions, and their sign-off.
 - ``slice_congestion.rst``: runs T1 to T6, M7 over the partitions and the
   sample fan-out at global route.
+- ``signoff_partitions.rst``: sign-off timing and layout of the routed
+  partitions in run C2.
+- ``sizing.rst`` and ``mutants.rst``: the choice of N_TAPS and the mutation
+  runs.

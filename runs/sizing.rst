@@ -45,3 +45,10 @@ table carries these figures.
 The locked limits give planned sizes of 128,000, 72,000 and 54,000 cells, twice
 the requirements' estimates. They are kept as locked and the difference is listed
 in the pending table.
+
+3. Later change
+===============
+
+Taking ``smp_valid`` off the lane's sample register enables (commit b1658dc)
+left S1 without reset or enable, and the lane synthesizes to 39,143 cells in
+run C2. The specification's table gives 39,000.
