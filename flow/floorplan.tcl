@@ -39,7 +39,11 @@ foreach inst [$block getInsts] {
 if {$floorplan(kind) eq "partition"} {
     # The height is shared by every partition, the width follows from the area at the target use.
     set core_h [expr {$floorplan(rows) * $row_h}]
-    set core_w [expr {($cell_area + $macro_area) / ($floorplan(utilization) / 100.0) / $core_h}]
+    # Port buffers, taps and placement repair add to the synthesized area before the
+    # utilization is judged, so the sizing counts them in.
+    set growth 1.0
+    if {[info exists floorplan(growth)]} { set growth $floorplan(growth) }
+    set core_w [expr {($cell_area * $growth + $macro_area) / ($floorplan(utilization) / 100.0) / $core_h}]
     set core_w [expr {ceil($core_w / $site_w) * $site_w}]
     set die_width  [expr {$core_w + 2 * $margin}]
     set die_height [expr {$core_h + 2 * $margin}]
