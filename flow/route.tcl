@@ -45,6 +45,23 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin)
+
+# The scan enable is constant in both modes, so repair sees no edge on it, but
+# sign-off holds its pins to the slew limit: every buffer of its tree is made
+# strong before the placement is legalized.
+set front [list [get_nets -of_objects [get_ports scan_en]]]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set inst [get_cells -of_objects $pin]
+            if {![string match BUF* [get_property $inst ref_name]]} continue
+            replace_cell $inst BUFx6f_ASAP7_75t_L
+            lappend next [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        }
+    }
+    set front $next
+}
 detailed_placement
 global_route -end_incremental
 
