@@ -73,6 +73,9 @@ B10   meq_lane  route  -12.8 -1,796    --     --        13.1  2        0    44,2
 C2    meq_lane  route  7.3   0         0.7    0         7.5   2        0    45,093  69.4
 C2    meq_corr  route  21.7  0         16.2   0         9.4   1        0    44,939  66.3
 C2    meq_slice groute 116.1 0         55.1   0         19.5  6        --   --      --
+C3    meq_lane  route  10.6  0         7.9    0         8.9   0        0    43,308  62.2
+C3    meq_corr  route  21.7  0         16.2   0         8.7   1        0    44,939  66.4
+C3    meq_slice groute 128.4 0         45.5   0         19.3  10       --   --      --
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -84,6 +87,10 @@ held through its enable in place of the sample gate.
 Run C2 is the flow at commit 1ecfd37, after the lane's sample register change
 and the port-net hold. Its partition rows give hold and cells from sign-off on
 the routed layout (``signoff_partitions.rst``); its top row is at global route.
+
+Run C3 is the flow at commit 3ab7395: the lane sized for its placement
+growth, and the scan enable's tree made strong before route. Its partition
+rows take hold and cells from sign-off as C2's do.
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.
