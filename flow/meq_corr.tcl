@@ -9,7 +9,9 @@
 set floorplan(kind)        partition
 set floorplan(utilization) 62
 set floorplan(tolerance)   4
-set floorplan(rows)        574
+# Placed area over synthesized area, measured in run C3 (6,272 um2 routed from 5,686 synthesized)
+set floorplan(growth)      1.103
+set floorplan(rows)        518
 set floorplan(macro_halo)  1.0
 set floorplan(margin)      1.08
 

@@ -11,7 +11,7 @@ set floorplan(utilization) 62
 set floorplan(tolerance)   4
 # Placed area over synthesized area, measured in run C2 (67.3% placed from a 62% sizing)
 set floorplan(growth)      1.086
-set floorplan(rows)        574
+set floorplan(rows)        518
 set floorplan(macro_halo)  1.0
 set floorplan(margin)      1.08
 
