@@ -140,12 +140,34 @@ proc hold_unbuffered {patterns} {
             }
         }
         foreach held_net $nets {
+            split_scan_loads $held_net
             set_dont_touch [get_nets [$held_net getName]]
             incr held
         }
     }
     puts "place: $held nets held without repeaters"
 }
+
+# A scan input on a held net gets a buffer of its own, so that hold repair can pad the chain there. The
+# next flop on the chain often stands beside the held flop and is clocked later.
+proc split_scan_loads {net} {
+    set block [ord::get_db_block]
+    set loads [lmap term [$net getITerms] {
+        if {[$term isOutputSignal] || [[$term getMTerm] getName] ne "SI"} continue
+        set term
+    }]
+    if {![llength $loads]} return
+    set index [incr ::scan_splits]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_split_$index]
+    set branch [odb::dbNet_create $block scan_split_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach term $loads {
+        $term disconnect
+        $term connect $branch
+    }
+}
+set scan_splits 0
 if {[info exists place(unbuffered_from)]} {
     hold_unbuffered $place(unbuffered_from)
 }
