@@ -31,16 +31,17 @@ GDS_FILES   = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7
 # Partition views that the top reads as hardened macros
 BLOCK_VIEWS_meq_slice = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part))
 BLOCK_FILES_meq_slice = $(foreach view,$(BLOCK_VIEWS_meq_slice),$(view).lef $(view)_ss.lib $(view)_ff.lib $(view)_tt.lib)
+BLOCK_GDS_meq_slice   = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds)
 
 inputs_synth     = $(RTL_FILES) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_FILES_$(1))
 inputs_floorplan = $(BUILD)/$(1)/1_synth.v constraints/$(1).sdc flow/$(1).tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
 inputs_pdn       = $(BUILD)/$(1)/2_floorplan.odb flow/$(1).tcl flow/pdn.tcl $(FLOW_COMMON)
 inputs_place     = $(BUILD)/$(1)/3_pdn.odb constraints/$(1).sdc flow/$(1).tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/reports.tcl $(FLOW_COMMON)
 inputs_groute    = $(BUILD)/$(1)/4_place.odb flow/$(1).tcl flow/groute.tcl flow/reports.tcl $(FLOW_COMMON)
-inputs_cts       = $(BUILD)/$(1)/4_place.odb constraints/$(1).sdc flow/$(1).tcl flow/cts.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON)
-inputs_route     = $(BUILD)/$(1)/6_cts.odb constraints/$(1).sdc flow/$(1).tcl flow/route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON)
-inputs_final     = $(BUILD)/$(1)/7_route.odb flow/final.tcl flow/merge_gds.py $(GDS_FILES) $(FLOW_COMMON)
-inputs_abstract  = $(BUILD)/$(1)/6_final.odb constraints/$(1).sdc flow/abstract.tcl $(FLOW_COMMON)
+inputs_cts       = $(BUILD)/$(1)/4_place.odb constraints/$(1).sdc flow/$(1).tcl flow/cts.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
+inputs_route     = $(BUILD)/$(1)/6_cts.odb constraints/$(1).sdc flow/$(1).tcl flow/route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
+inputs_final     = $(BUILD)/$(1)/7_route.odb flow/final.tcl flow/merge_gds.py $(GDS_FILES) $(FLOW_COMMON) $(BLOCK_FILES_$(1)) $(BLOCK_GDS_$(1))
+inputs_abstract  = $(BUILD)/$(1)/6_final.odb constraints/$(1).sdc flow/abstract.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
 
 output_synth     = 1_synth.v
 output_floorplan = 2_floorplan.odb
@@ -59,7 +60,7 @@ previous_place     = $(BUILD)/$(1)/3_pdn.odb
 previous_groute    = $(BUILD)/$(1)/4_place.odb
 previous_cts       = $(BUILD)/$(1)/4_place.odb
 previous_route     = $(BUILD)/$(1)/6_cts.odb
-previous_final     = $(BUILD)/$(1)/7_route.odb
+previous_final     = $(BUILD)/$(1)/7_route.odb $(BLOCK_GDS_$(1))
 previous_abstract  = $(BUILD)/$(1)/6_final.gds
 
 # ============================================================================
@@ -91,18 +92,19 @@ define recipe_pnr
 	$(PNR_ENV) $(PNR_RUN) -log $(BUILD)/$(1)/$(2).log flow/$(2).tcl > /dev/null
 endef
 
-# The memories ship without a layout, so their cells stay empty in the GDS.
+# The memories ship without a layout, so their cells stay empty in the GDS. The top takes in the partitions'
+# own GDS.
 define recipe_final
 	$(call recipe_pnr,$(1),final)
 	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/$(1)/6_final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	        $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
-	        $(PLATFORM)/lef/fakeram7_256x32.lef \
-	  --gds $(GDS_FILES) --allow-empty 'fakeram.*' --out $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/merge_gds.log 2>&1
+	        $(PLATFORM)/lef/fakeram7_256x32.lef $(foreach view,$(BLOCK_VIEWS_$(1)),$(view).lef) \
+	  --gds $(GDS_FILES) $(BLOCK_GDS_$(1)) --allow-empty 'fakeram.*' --out $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/merge_gds.log 2>&1
 endef
 
 # One session a corner, from the routed layout and from constraints without the port drivers, which name the
-# slow library.
+# slow library. The partitions' views serve the top, and the top's serve the chip.
 define recipe_abstract
 	grep -v set_driving_cell constraints/$(1).sdc > $(BUILD)/$(1)/abstract.sdc
 	for corner in SS FF TT; do \
@@ -123,7 +125,8 @@ $(2)-$(1): $(BUILD)/$(1)/$(call output_$(2),$(1))
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
-$(foreach part,$(PARTITIONS),$(foreach stage,$(BACK_END) abstract,$(eval $(call stage_rule,$(part),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(BACK_END),$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),abstract)))
 
 # The top's synthesis reads the partitions' views.
 $(foreach view,$(BLOCK_VIEWS_meq_slice),$(eval $(view)_ss.lib $(view)_ff.lib $(view)_tt.lib: $(view).lef))
@@ -135,8 +138,8 @@ $(BUILD)/meq_corr/meq_corr.lef: $(BUILD)/meq_corr/abstract.stamp
 # ============================================================================
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
-$(foreach stage,$(BACK_END),$(eval $(stage): $(foreach part,$(PARTITIONS),$(stage)-$(part))))
-abstract: $(foreach part,$(PARTITIONS),abstract-$(part))
+$(foreach stage,$(BACK_END),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+abstract: $(foreach level,$(LEVELS),abstract-$(level))
 
 check-floorplan-%: $(BUILD)/%/4_place.odb
 	$(call PNR_ENV,$*) $(PNR_RUN) -log $(BUILD)/$*/check_floorplan.log flow/check_floorplan.tcl > /dev/null

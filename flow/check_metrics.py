@@ -9,7 +9,7 @@ import sys
 STAGES = {
     "meq_lane":  ["4_place", "5_groute", "6_cts", "7_route"],
     "meq_corr":  ["4_place", "5_groute", "6_cts", "7_route"],
-    "meq_slice": ["4_place", "5_groute"],
+    "meq_slice": ["4_place", "5_groute", "6_cts", "7_route"],
 }
 LIMITS = [("setup_wns_ps", "min", 0.0), ("hold_wns_ps", "min", 0.0), ("overflow", "max", 0.0), ("drc", "max", 0.0)]
 OPTIONAL = {("overflow", "4_place"), ("overflow", "6_cts"), ("drc", "4_place"), ("drc", "5_groute"), ("drc", "6_cts")}

@@ -22,7 +22,7 @@ set_dont_use [lsearch -all -inline -not $repair_dont_use SDF*]
 set memory_clocks {}
 set ungated {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {$floorplan(kind) ne "partition" || ![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     foreach load [[$pin getNet] getITerms] {
         set cell [$load getInst]
@@ -35,6 +35,9 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Tree
 # ============================================================================
+
+# At the top the partitions are sinks whose views give their insertion delay, and the tree builder delays
+# the top's registers to match them.
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
@@ -76,6 +79,12 @@ foreach pin $memory_clocks {
     incr index
 }
 detailed_placement
+
+# Partition clock pins against the top's registers: pin arrival plus the view's mean insertion delay
+if {$floorplan(kind) eq "top"} {
+    estimate_parasitics -placement
+    report_partition_clocks
+}
 
 # ============================================================================
 # Constraints on the built tree

@@ -11,7 +11,8 @@ proc scene_name {mode corner} {
 }
 
 proc corner_files {corner} {
-    concat [corner_libs $corner] $::macro_libs
+    set views [lmap view $::block_views { format %s_%s.lib $view [string tolower $corner] }]
+    concat [corner_libs $corner] $::macro_libs $views
 }
 
 # ============================================================================
@@ -34,7 +35,7 @@ proc load_scenes {odb} {
     set first [lindex $::scene_modes 0]
     define_corners {*}[lmap corner $::scene_corners { scene_name $first $corner }]
     read_lef $::tech_lef
-    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    foreach lef [concat $::cell_lefs $::macro_lefs $::block_lefs] { read_lef $lef }
     foreach corner $::scene_corners {
         foreach lib [corner_files $corner] { read_liberty -corner [scene_name $first $corner] $lib }
     }
@@ -86,4 +87,57 @@ proc clock_figures {} {
         dict set figures skew_$tag $skew
     }
     return $figures
+}
+
+# Rising clock arrival at a pin, midway between early and late
+proc pin_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        error "clock arrival: none at $pin in $scene"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Mean of a view's shortest and longest clock tree path for a rising edge, at 10 ps of slew
+proc view_insertion {lib_file} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    set total 0.0
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(\w+\) \{\s*values\("([^"]+)"}]
+        if {![regexp $pattern $text -> row]} {
+            error "clock arrival: no $type in $lib_file"
+        }
+        set total [expr {$total + [lindex [split $row ,] 2]}]
+    }
+    expr {$total / 2.0}
+}
+
+# Clock arrival at the partitions' registers by their views, against the top's own registers
+proc report_partition_clocks {} {
+    foreach corner $::scene_corners {
+        set scene [scene_name func $corner]
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro]} continue
+            set sum [expr {$sum + [pin_arrival $pin $scene]}]
+            incr count
+        }
+        if {!$count} { error "clock arrival: no top registers on clk" }
+        set top_mean [expr {$sum / $count}]
+        puts [format "partition clocks at %s: top registers %.1f ps (%d)" $corner $top_mean $count]
+        foreach inst [get_cells -filter "is_macro == 1"] {
+            set master [get_property $inst ref_name]
+            set view [lsearch -inline -glob $::block_views */$master]
+            if {$view eq ""} continue
+            set arrival [pin_arrival [get_pins [get_full_name $inst]/clk] $scene]
+            set insertion [view_insertion ${view}_[string tolower $corner].lib]
+            puts [format "partition clocks at %s: %-8s pin %.1f + view %.1f = %.1f ps, %+.1f ps from the top's" \
+                $corner [get_full_name $inst] $arrival $insertion [expr {$arrival + $insertion}] \
+                [expr {$arrival + $insertion - $top_mean}]]
+        }
+    }
 }

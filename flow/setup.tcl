@@ -38,10 +38,12 @@ set corner SS
 if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
 
 # Hardened partitions of the top, as written by their abstract stage
-set block_lefs {}
-set block_libs {}
+set block_views {}
+set block_lefs  {}
+set block_libs  {}
 if {[info exists ::env(BLOCK_VIEWS)]} {
-    foreach view $::env(BLOCK_VIEWS) {
+    set block_views $::env(BLOCK_VIEWS)
+    foreach view $block_views {
         lappend block_lefs $view.lef
         lappend block_libs ${view}_[string tolower $corner].lib
     }
