@@ -8,10 +8,10 @@ EQUIV_RUN  := tools/equiv.sh
 
 equiv_macro_libs = $(MEMORY_LIBS) $(foreach view,$(BLOCK_VIEWS_$(1)),$(view)_ss.lib)
 
-# The partitions end at their routed final database, the top for now at placement.
+# Every level ends at its routed final database.
 EQUIV_STAGE_meq_lane  = 6_final
 EQUIV_STAGE_meq_corr  = 6_final
-EQUIV_STAGE_meq_slice = 4_place
+EQUIV_STAGE_meq_slice = 6_final
 
 # ============================================================================
 # One level
