@@ -150,13 +150,57 @@ check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 # Pictures
 # ============================================================================
 
-# Drawn by the open layout viewer from the placed DEF
+# Drawn by the open layout viewer from the placed and the final DEF
 picture-%: $(BUILD)/%/4_place.odb
 	$(call PNR_ENV,$*) STAGE=4_place IMAGE=$(BUILD)/$*/4_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
+picture-final-%: $(BUILD)/%/6_final.gds
+	$(call PNR_ENV,$*) STAGE=6_final IMAGE=$(BUILD)/$*/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture_final.log 2>&1
+
+# ============================================================================
+# Own checks of the final layouts
+# ============================================================================
+
+FINAL_GDS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
+
+# Utilization, channels, outline, layers and SLVT share of every level
+check-targets: $(FINAL_GDS)
+	mkdir -p $(BUILD)/targets
+	BUILD=$(BUILD) $(PNR_RUN) -log $(BUILD)/targets/check_targets.log flow/check_targets.tcl > /dev/null
+
+# Setup and hold through every level at once, from each level's final netlist and parasitics, one corner a
+# session
+flat-timing: $(FINAL_GDS)
+	mkdir -p $(BUILD)/flat
+	for corner in SS FF; do \
+	  CORNER=$$corner OUT_DIR=$(BUILD)/flat LEVELS_DIR=$(BUILD) \
+	    $(PNR_RUN) -log $(BUILD)/flat/flat_$$corner.log flow/flat_timing.tcl > /dev/null || exit 1; \
+	done
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The sign-off command judges every level's routed layout, the partitions before the top and one run at a
+# time, and the project's own checks follow. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS   := check-targets flat-timing equiv scan-sim xcheck
+
+signoff: final abstract
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
+	done; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
 FORCE:
-.PHONY: FORCE $(STAGES) $(BACK_END) abstract check-floorplan
+.PHONY: FORCE $(STAGES) $(BACK_END) abstract check-floorplan check-targets flat-timing signoff
 
 # Equivalence of each level's last netlist with its RTL
 include tools/equiv.mk

@@ -1,0 +1,425 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl    Flat timing of the slice through its partitions
+# ----------------------------------------------------------------------------
+
+set ::env(DESIGN)    meq_slice
+set ::env(BUILD_DIR) build/meq_slice
+source [file join [file dirname [info script]] setup.tcl]
+
+if {![info exists ::env(CORNER)] || $::env(CORNER) ni {SS FF}} {
+    error "flat timing: CORNER must be SS or FF, one corner a session"
+}
+set tag [string tolower $corner]
+
+set out_dir $root_dir/build/flat
+if {[info exists ::env(OUT_DIR)]} { set out_dir [file normalize $::env(OUT_DIR)] }
+set levels_dir $root_dir/build
+if {[info exists ::env(LEVELS_DIR)]} { set levels_dir [file normalize $::env(LEVELS_DIR)] }
+
+file mkdir $out_dir
+set metrics_file $out_dir/flat_$corner.metrics
+set report_file  $out_dir/flat_$corner.rpt
+file delete -force $metrics_file $report_file
+
+set modes      {func shift}
+set partitions {u_lane0 meq_lane u_lane1 meq_lane u_lane2 meq_lane u_lane3 meq_lane u_corr meq_corr}
+set groups     [concat [dict keys $partitions] top]
+
+set figures  [dict create corner $corner]
+set failures {}
+set report   {}
+
+proc note {text} { lappend ::report $text }
+
+proc fail {text} {
+    lappend ::failures $text
+    note "FAIL  $text"
+}
+
+proc format_ps {value} { format %.1f $value }
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+set commit unknown
+catch { set commit [exec git -C $root_dir rev-parse --short HEAD] }
+note "Flat timing of meq_slice at $corner, commit $commit"
+note "Levels from $levels_dir"
+note ""
+
+# A SPEF of another level reads with warnings only, so its design name is checked first.
+foreach level {meq_lane meq_corr meq_slice} {
+    set netlist($level) $levels_dir/$level/6_final.v
+    set spef($level)    $levels_dir/$level/6_final.spef
+    foreach file [list $netlist($level) $spef($level)] {
+        if {![file readable $file] || [file size $file] == 0} {
+            error "flat timing: $file is missing, unreadable or empty"
+        }
+        set stamp($file) [list [file size $file] [file mtime $file]]
+        note [format "input  %-60s %10d bytes  %s" $file [file size $file] \
+            [clock format [file mtime $file] -format "%Y-%m-%d %H:%M:%S" -gmt 1]]
+    }
+    set handle [open $spef($level)]
+    set header [read $handle 4096]
+    close $handle
+    if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> spef_design]} {
+        error "flat timing: $spef($level) has no *DESIGN line"
+    }
+    if {$spef_design ne $level} {
+        error "flat timing: $spef($level) describes $spef_design, not $level"
+    }
+}
+foreach level {meq_lane meq_corr} {
+    if {[file mtime $netlist($level)] > [file mtime $netlist(meq_slice)]} {
+        note "note   $level is newer than the top, which was built on an earlier view of it"
+    }
+}
+note ""
+
+# ============================================================================
+# Libraries and netlists
+# ============================================================================
+
+set libraries [concat [corner_libs $corner] $macro_libs]
+foreach library $libraries { read_liberty $library }
+
+foreach level {meq_lane meq_corr meq_slice} { read_verilog $netlist($level) }
+if {![link_design -no_black_boxes meq_slice]} {
+    error "flat timing: the link left cells that no Liberty file defines"
+}
+
+# Each copy must hold the partition's own cells, not an empty module.
+dict for {instance module} $partitions {
+    set cell [get_cells -quiet $instance]
+    if {![llength $cell] || [get_property $cell ref_name] ne $module} {
+        error "flat timing: no $instance of $module in the linked slice"
+    }
+    set leaves [llength [get_cells -quiet $instance/*]]
+    if {!$leaves} { error "flat timing: $instance holds no cells" }
+    dict set figures cells_$instance $leaves
+}
+set top_cells [llength [get_cells -filter "is_hierarchical == 0" *]]
+dict set figures cells_top $top_cells
+note "link   meq_slice linked with no black box; cells: [join [lmap group $groups { format "%s %d" $group [dict get $figures cells_$group] }] {, }]"
+
+# ============================================================================
+# Modes and parasitics
+# ============================================================================
+
+proc scene_of {mode} { return ${mode}_$::tag }
+
+foreach mode $modes { set_mode $mode }
+foreach mode $modes { define_scene [scene_of $mode] -mode $mode -liberty $libraries }
+
+read_spef $spef(meq_slice)
+dict for {instance module} $partitions { read_spef -path $instance $spef($module) }
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The parasitics are read first, so that the SDC's port budgets count from the mean arrival of the routed tree.
+set ::clock_tree_built 1
+foreach mode $modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $root_dir/constraints/meq_slice.sdc
+}
+unset ::SIGNOFF_MODE
+
+# The slice's SDC derates cells and nets by 5% but not the memories inside u_corr, whose views are typical
+# only; they take 10% here, as in the correlator's own constraints. An empty match would derate every cell.
+set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32}]
+if {[llength $memories] != 2} { error "flat timing: the memories' Liberty cells are not loaded" }
+foreach mode $modes {
+    set_mode $mode
+    set_timing_derate -early 0.90 -cell_delay $memories
+    set_timing_derate -late  1.10 -cell_delay $memories
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_propagated]} {
+            error "flat timing: clock [get_name $clock] is ideal in $mode"
+        }
+    }
+}
+
+# The port loads come after the top's parasitics, so its SPEF is read again to time them with the loads.
+read_spef $spef(meq_slice)
+
+# ============================================================================
+# Annotation
+# ============================================================================
+
+# A driver with no load has no wire, so only wired drivers count against the parasitics.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} $text \
+          -> unannotated unannotated_list partial partial_list]} {
+    error "flat timing: report_parasitic_annotation gave no counts"
+}
+set unannotated_names [lmap {line name} [regexp -all -inline -line {^ (\S+)$} $unannotated_list] { set name }]
+set partial_names     [lmap {line name} [regexp -all -inline -line {^ (\S+)$} $partial_list] { set name }]
+if {[llength $unannotated_names] != $unannotated || [llength $partial_names] != $partial} {
+    error "flat timing: report_parasitic_annotation listed other drivers than it counted"
+}
+set unwired 0
+set wired {}
+foreach name $unannotated_names {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        if {![llength [get_ports -quiet $name]]} { error "flat timing: unannotated driver $name is not in the design" }
+        lappend wired $name
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net]] > 1 ||
+                           [llength [get_ports -quiet -of_objects $net]])} {
+        lappend wired $name
+    } else {
+        incr unwired
+    }
+}
+dict set figures unannotated_drivers $unannotated
+dict set figures unannotated_unwired $unwired
+dict set figures unannotated_wired   [llength $wired]
+dict set figures partial_drivers     $partial
+note "spef   $unannotated unannotated drivers, $unwired of them without a load; $partial partially annotated"
+if {[llength $wired]} {
+    fail "[llength $wired] wired drivers lack parasitics, first [lrange $wired 0 4]"
+}
+if {$partial} { fail "$partial drivers are annotated only in part, first [lrange $partial_names 0 4]" }
+
+# ============================================================================
+# Clock arrival
+# ============================================================================
+
+proc group_of {pin} {
+    set first [lindex [split [get_full_name $pin] /] 0]
+    if {[dict exists $::partitions $first]} { return $first }
+    return top
+}
+
+# Early and late arrival of the rising clk edge at a register's clock pin, latency only
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        error "flat timing: no rising clk arrival at [get_full_name $pin] in $scene"
+    }
+    list $early $late
+}
+
+set registers {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+    lappend registers $pin
+}
+if {![llength $registers]} { error "flat timing: clk reaches no register" }
+
+set checked_pins [dict create]
+foreach pin [all_registers -data_pins] { dict lappend checked_pins [group_of $pin] $pin }
+
+# ============================================================================
+# Figures by mode
+# ============================================================================
+
+# Worst slack of each side, which the report of the worst paths must show too
+proc path_excerpt {scene side worst} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1 \
+            -format full_clock_expanded -digits 1
+    }
+    set slacks [regexp -all -inline -line {^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)} $text]
+    if {![llength $slacks]} { error "flat timing: no $side path in the report of $scene" }
+    set least [tcl::mathfunc::min {*}[lmap {line value} $slacks { set value }]]
+    if {abs($least - $worst) > 0.1} {
+        error "flat timing: the $side paths of $scene show $least ps, against a worst slack of $worst ps"
+    }
+    with_output_to_variable ends {
+        report_checks -path_delay $side -scenes $scene -group_path_count 8 -format end -digits 1
+    }
+    return "$ends\n$text"
+}
+
+foreach mode $modes {
+    set scene [scene_of $mode]
+    set_scene $scene
+    note ""
+    note "============================================================================"
+    note "$scene"
+    note "============================================================================"
+
+    # Slack
+    foreach side {max min} name {setup hold} {
+        set worst [worst_slack -$side -scene $scene]
+        set total [total_negative_slack -$side -scene $scene]
+        if {![string is double -strict $worst] || abs($worst) > 1e6} {
+            error "flat timing: no constrained $name path in $scene"
+        }
+        dict set figures ${name}_wns_$scene [format_ps $worst]
+        dict set figures ${name}_tns_$scene [format_ps $total]
+        note [format "%-6s WNS %8.1f ps  TNS %10.1f ps" $name $worst $total]
+        if {$worst < 0 && ($name eq "hold" || $corner eq "SS")} {
+            fail "$name WNS $scene is [format_ps $worst] ps"
+        }
+        set excerpt($name) [path_excerpt $scene $side $worst]
+    }
+
+    # Slack by level
+    note ""
+    note [format "%-8s %9s %9s   worst slack at the level's registers, ps" level setup hold]
+    foreach group $groups {
+        if {![dict exists $checked_pins $group]} { error "flat timing: no checked register pin in $group" }
+        set line [format %-8s $group]
+        foreach side {max min} name {setup hold} {
+            set ends [find_timing_paths -to [dict get $checked_pins $group] -path_delay $side -scenes $scene \
+                          -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} { error "flat timing: no $name path into $group in $scene" }
+            set worst [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+            dict set figures ${name}_wns_${group}_$scene [format_ps $worst]
+            append line [format " %9.1f" $worst]
+        }
+        note $line
+    }
+
+    # Slack across the partitions' boundaries
+    note ""
+    note [format "%-8s %9s %9s   worst slack through the partition's pins, ps" boundary setup hold]
+    foreach instance [dict keys $partitions] {
+        set line [format %-8s $instance]
+        set boundary [get_pins $instance/*]
+        foreach side {max min} name {setup hold} {
+            set ends [find_timing_paths -through $boundary -path_delay $side -scenes $scene \
+                          -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} { error "flat timing: no $name path through the pins of $instance in $scene" }
+            set worst [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+            dict set figures ${name}_wns_boundary_${instance}_$scene [format_ps $worst]
+            append line [format " %9.1f" $worst]
+        }
+        note $line
+    }
+
+    # Latency by level
+    set period [get_property [get_clocks clk] period]
+    set arrival [dict create]
+    foreach pin $registers {
+        lassign [clock_arrival $pin $scene] early late
+        dict lappend arrival [group_of $pin] [list $pin $early $late]
+    }
+    set all_middles {}
+    note ""
+    note [format "%-8s %7s %8s %8s %8s   clk latency at the registers, ps" level count min max mean]
+    foreach group $groups {
+        if {![dict exists $arrival $group]} { error "flat timing: no clk register in $group" }
+        set entries [dict get $arrival $group]
+        set earliest [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
+        set latest   [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 2 }]]
+        set middles  [lmap entry $entries { expr {([lindex $entry 1] + [lindex $entry 2]) / 2.0} }]
+        set mean     [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+        lappend all_middles {*}$middles
+        set group_mean($group) $mean
+        dict set figures registers_${group}_$scene    [llength $entries]
+        dict set figures latency_min_${group}_$scene  [format_ps $earliest]
+        dict set figures latency_max_${group}_$scene  [format_ps $latest]
+        dict set figures latency_mean_${group}_$scene [format_ps $mean]
+        note [format "%-8s %7d %8.1f %8.1f %8.1f" $group [llength $entries] $earliest $latest $mean]
+    }
+    set flat_mean [expr {[tcl::mathop::+ {*}$all_middles] / [llength $all_middles]}]
+    set global_min [tcl::mathfunc::min {*}[lmap group $groups { dict get $figures latency_min_${group}_$scene }]]
+    set global_max [tcl::mathfunc::max {*}[lmap group $groups { dict get $figures latency_max_${group}_$scene }]]
+    dict set figures latency_mean_flat_$scene [format_ps $flat_mean]
+    dict set figures skew_global_$scene [format_ps [expr {$global_max - $global_min}]]
+    note [format "global   %7d %8.1f %8.1f %8.1f   skew %.1f ps" [llength $all_middles] $global_min $global_max \
+        $flat_mean [expr {$global_max - $global_min}]]
+
+    foreach side {setup hold} {
+        with_output_to_variable text { report_clock_skew -$side -clock clk -scenes $scene -digits 1 }
+        if {![regexp -line "^\\s*(-?\[\\d.\]+)\\s+$side skew\$" $text -> skew]} {
+            error "flat timing: report_clock_skew gave no $side skew of clk in $scene"
+        }
+        dict set figures skew_${side}_$scene $skew
+    }
+    note "paths  skew of clk between joined registers: setup [dict get $figures skew_setup_$scene] ps, hold [dict get $figures skew_hold_$scene] ps"
+
+    # Port registers on clk
+    set port_registers [dict create]
+    foreach {direction ports register_end} [list -from [all_inputs] endpoint -to [all_outputs] startpoint] {
+        foreach end [find_timing_paths $direction $ports -scenes $scene -path_delay max -group_path_count 100000 \
+                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set launch  [get_property $end startpoint_clock]
+            set capture [get_property $end endpoint_clock]
+            if {![llength $launch] || ![llength $capture]} continue
+            if {[get_name $launch] ne "clk" || [get_name $capture] ne "clk"} continue
+            set pin [get_property $end $register_end]
+            if {[get_property $pin is_port]} continue
+            dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    set port_middles {}
+    set inner 0
+    foreach group $groups {
+        foreach entry [dict get $arrival $group] {
+            lassign $entry pin early late
+            if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
+            if {$group ne "top"} { incr inner; continue }
+            lappend port_middles [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![llength $port_middles]} { error "flat timing: no top register on a clk port path in $scene" }
+    set low  [tcl::mathfunc::min {*}$port_middles]
+    set high [tcl::mathfunc::max {*}$port_middles]
+    set limit [expr {max(0.05 * $period, 30.0)}]
+    set off_top  [expr {max(abs($high - $group_mean(top)), abs($low - $group_mean(top)))}]
+    set off_flat [expr {max(abs($high - $flat_mean), abs($low - $flat_mean))}]
+    dict set figures port_registers_$scene       [llength $port_middles]
+    dict set figures port_registers_inner_$scene $inner
+    dict set figures port_arrival_min_$scene     [format_ps $low]
+    dict set figures port_arrival_max_$scene     [format_ps $high]
+    dict set figures port_spread_top_$scene      [format_ps $off_top]
+    dict set figures port_spread_flat_$scene     [format_ps $off_flat]
+    dict set figures port_spread_limit_$scene    [format_ps $limit]
+    note ""
+    note [format "ports  %d top registers on clk port paths arrive at %.1f to %.1f ps" [llength $port_middles] $low $high]
+    note [format "ports  farthest %.1f ps from the top's mean of %.1f ps%s" $off_top $group_mean(top) \
+        [expr {$off_top > $limit ? ", over the limit" : ""}]]
+    note [format "ports  farthest %.1f ps from the flat mean of %.1f ps%s" $off_flat $flat_mean \
+        [expr {$off_flat > $limit ? ", over the limit" : ""}]]
+    note [format "ports  limit %.1f ps, the larger of 5%% of the period and 30 ps" $limit]
+    if {$inner} { note "ports  $inner partition registers lie on port paths too, outside the rule" }
+
+    note ""
+    note "Worst setup paths"
+    note $excerpt(setup)
+    note "Worst hold paths"
+    note $excerpt(hold)
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+# The levels may be rebuilt while this runs; a file that changed meanwhile leaves the figures mixed.
+foreach file [array names stamp] {
+    if {![file exists $file] || [list [file size $file] [file mtime $file]] ne $stamp($file)} {
+        fail "$file changed during the run"
+    }
+}
+
+dict set figures failures [llength $failures]
+set handle [open $metrics_file w]
+dict for {name value} $figures { puts $handle [format "%-32s %s" $name $value] }
+close $handle
+
+set handle [open $report_file w]
+puts $handle [join $report \n]
+puts $handle ""
+if {[llength $failures]} {
+    puts $handle "Result: FAIL"
+    foreach failure $failures { puts $handle "  $failure" }
+} else {
+    puts $handle "Result: PASS"
+}
+close $handle
+
+if {[llength $failures]} {
+    error "flat timing at $corner failed: [join $failures {; }]"
+}
+puts "flat timing at $corner passed: $metrics_file"

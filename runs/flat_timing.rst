@@ -1,0 +1,133 @@
+.. ----------------------------------------------------------------------------
+.. flat_timing.rst    Run X1 of flat timing across the slice's levels
+.. ----------------------------------------------------------------------------
+
+=============================================
+Run X1: flat timing across the slice's levels
+=============================================
+
+1. Run
+======
+
+``flow/flat_timing.tcl`` times meq_slice flat: it links the routed netlists of
+the top and both partitions from the corner's Liberty, reads the top's SPEF
+and each partition's SPEF once per copy (``read_spef -path u_lane0`` to
+``u_lane3`` and ``u_corr``), and times func and shift as two scenes of one
+session with the slice's SDC, ``clock_tree_built`` set and the clocks
+propagated. The slice's SDC derates cells and nets by 5% but leaves the
+memories in ``u_corr`` at that, so the script gives them 10%, as the
+correlator's own constraints do. It writes ``OUT_DIR/flat_CORNER.metrics``
+and ``OUT_DIR/flat_CORNER.rpt`` and exits with 1 on a missing or unreadable
+file, a SPEF of another level, a black box, a wired net without parasitics,
+a negative setup WNS at SS or hold WNS at either corner, a report it cannot
+parse, or an input that changed while it ran.
+
+Run X1 was started from the repository root at commit ``60d114d``, with the
+script not yet committed, in one layout-tool session a corner with four
+threads, both at once, as ``make flat-timing`` now runs it. Both exited with 0 after about 16 s. They read the ``6_final.v`` and
+``6_final.spef`` of meq_lane (written 02:59 UTC), meq_corr (02:50) and
+meq_slice (03:00). The levels were being rebuilt around the run, so copies
+of these six files, with their SHA-256 sums, are kept in ``build/flat/X1``;
+the files read were the same as the copies before and after the run.
+
+2. Figures
+==========
+
+The design holds 4 x 43,675 lane cells, 46,499 correlator cells and 13,251
+top cells. Of 135 drivers without parasitics none has a load, such as unused
+carry outputs of full adders; no driver is annotated in part.
+
+.. table:: Slack in ps, run X1
+
+   ================================ ========== ========== ========== ==========
+   Figure                           func SS    shift SS   func FF    shift FF
+   ================================ ========== ========== ========== ==========
+   setup WNS                        +9.5       +510.0     +241.6     +615.7
+   setup TNS                        0.0        0.0        0.0        0.0
+   hold WNS                         +27.3      +27.3      +10.1      +10.1
+   hold TNS                         0.0        0.0        0.0        0.0
+   setup through ``u_corr``'s pins  +12.5      +4456.5    +334.4     +4694.3
+   setup through ``u_lane3``'s pins +27.6      +4701.8    +298.2     +4831.2
+   hold through ``u_lane3``'s pins  +92.6      +90.9      +30.0      +30.2
+   ================================ ========== ========== ========== ==========
+
+The worst setup path at SS is inside each lane, from
+``u_input.history[163]`` to ``u_product.pair_sums[1083]``; timed alone with
+its own SDC, the lane gives the same path at +9.4 ps. The worst path across a boundary runs from
+``u_corr/u_sequencer.sq_rdata[14]`` through eight repeaters to
+``u_port_core.result[14]`` (+12.5 ps). Hold is worst at the top's scan hop
+into ``u_input.beat_data[93]`` in both modes, since case analysis on the scan
+enable leaves the SI checks timed; the lanes' worst hold is +11.0 ps and the
+correlator's +13.8 ps at FF. In shift the worst setup slack is on the 709 ps
+bound of the crossing from ``clk`` to ``rp_clk``, into
+``u_reset.u_sync_core_to_port``.
+
+.. table:: clk latency at the registers in ps, func (shift is the same)
+
+   ========= ======= ======================= =======================
+   Level     Flops   SS min / max / mean     FF min / max / mean
+   ========= ======= ======================= =======================
+   u_lane0   3,425   258.6 / 319.9 / 287.4   154.8 / 194.8 / 173.0
+   u_lane1   3,425   263.3 / 325.3 / 292.5   159.6 / 200.5 / 178.2
+   u_lane2   3,425   258.7 / 320.0 / 287.6   157.9 / 198.4 / 176.3
+   u_lane3   3,425   257.3 / 318.3 / 286.0   160.6 / 201.7 / 179.3
+   u_corr    5,130   240.3 / 310.8 / 273.6   147.5 / 195.5 / 169.2
+   top       1,676   233.1 / 303.1 / 267.6   144.1 / 184.3 / 164.7
+   all       20,506  233.1 / 325.3 / 283.0   144.1 / 201.7 / 173.8
+   ========= ======= ======================= =======================
+
+The global skew, latest late against earliest early arrival over all 20,506
+registers, is 92.2 ps at SS and 57.6 ps at FF. ``report_clock_skew``, which
+takes only registers joined by a path and counts the clock gates' pins, gives
+166.6 ps (setup) and 113.5 ps (hold) at SS, and 111.0 and 66.6 ps at FF.
+
+The 1,348 top registers on paths from or to ports on ``clk`` arrive at 250.4
+to 280.5 ps at SS and 155.7 to 171.6 ps at FF. Against the mean of the top's
+own registers they lie within 17.2 ps (SS) and 8.9 ps (FF); against the mean
+of all registers, which is the one the SDC's port budgets count from in a
+flat session, within 32.6 ps and 18.1 ps. The limit is 35.5 ps in func, 5% of
+the period. Another 40 registers on port paths, the ends of scan chains 0 to
+19, lie in the partitions and are left out of that figure.
+
+3. Bad inputs
+=============
+
+Each case was run at SS with ``LEVELS_DIR`` and ``OUT_DIR`` set to a folder
+under ``build/flat`` that holds the X1 copies except for the one file named.
+
+================================ ==== ================================================
+Input                            Exit What stopped the run
+================================ ==== ================================================
+correlator SPEF as the lane's    1    the SPEF describes meq_corr, not meq_lane
+correlator SPEF missing          1    the file is missing, unreadable or empty
+lane SPEF cut after 24,023 of    1    94,944 wired drivers without parasitics and
+48,047 nets                           1,152 annotated in part; report written
+correlator netlist with its      1    the link left cells that no Liberty file
+module renamed                        defines
+top netlist touched mid-run      1    the file changed during the run; report written
+================================ ==== ================================================
+
+With the lane SPEF cut in half, setup at SS still met (+6.5 ps) and so did
+hold (+27.0 ps): only the annotation check stopped that run.
+
+4. Not covered
+==============
+
+- The TT corner, electrical limits (slew, capacitance, fanout) and
+  ``check_setup`` are not part of the script.
+- The memories have a typical view only, so every path through them is an
+  estimate at both corners, derate or not.
+- In a flat session the SDC's port budgets count from the mean of all
+  registers, partitions included, where the top's own sign-off counts from its
+  own registers; at SS the reference register was ``u_lane2``'s. Port paths
+  here are therefore timed against a reference about 15 ps (SS) and 9 ps (FF)
+  later than in the top's sign-off.
+- The port registers are those on paths with a port delay on ``clk`` at both
+  ends; ``rp_clk`` and its port registers are not measured.
+- A net counts as wired when another pin or a port is on it; the routing in
+  the DEF is not read.
+- A SPEF of the right level but from an older layout reads cleanly, and the
+  check does not prove that the top was built on the partitions' current
+  views.
+- The timer is the layout tool's, where sign-off runs OpenROAD; the
+  port-budget helper takes a different branch in each.
