@@ -375,8 +375,41 @@ The static IR-drop limit of 3% is shared as 1.0% for each partition and 2.0% for
 the top, with 4 mW assumed for each SRAM. SLVT cells are at most 32% of the cells
 of each level.
 
-The region sizes are replaced from the first synthesis. The outline derivation
-stands in the run records until RTL freeze.
+The outline is derived from the synthesized netlists at RTL freeze. Each
+partition's core holds its synthesized cell area, grown by the ratio of routed to
+synthesized area that its flow was measured to add, plus its memories, at 62%
+utilization. All partitions share one height, which is chosen so that the slice
+comes out 2.5:1 and rounded up to whole rows of 0.27 um. With the partitions'
+core height h, the slice is 48.6 + 52,570 / h um wide (the strips, gaps and
+partition margins, and the partitions' core area) and 30.24 + h um tall (both
+bus channels and the margins). For 2.5:1 this gives h = 139.7 um, or 518 rows
+(139.86 um). The partitions are sized as listed below.
+
+.. table:: Partition sizing at RTL freeze
+
+   ========== ================ ======== ============== ============ ==============
+   Partition  Synthesized      Growth   Memories       Core at 62%  Outline
+              cell area (um2)           (um2)          (um2)        (um)
+   ========== ================ ======== ============== ============ ==============
+   meq_lane   5,493            1.086    0              9,629        71.01 x 142.02
+   meq_corr   5,686            1.103    2,458          14,085       102.87 x 142.02
+   ========== ================ ======== ============== ============ ==============
+
+The slice's outline follows from the partitions and the channels, as listed
+below.
+
+.. table:: Slice outline at RTL freeze
+
+   ============================ ============================================
+   Item                         Size
+   ============================ ============================================
+   West and east strips         8.1 um each
+   Gaps between partitions      5.4 um, four
+   South channel                16.2 um
+   North channel                11.88 um
+   Die                          424.71 x 170.10 um (72,243 um2), 2.50:1
+   Core                         422.55 x 167.94 um (70,963 um2)
+   ============================ ============================================
 
 7. Memories
 ===========

@@ -76,6 +76,9 @@ C2    meq_slice groute 116.1 0         55.1   0         19.5  6        --   --  
 C3    meq_lane  route  10.6  0         7.9    0         8.9   0        0    43,308  62.2
 C3    meq_corr  route  21.7  0         16.2   0         8.7   1        0    44,939  66.4
 C3    meq_slice groute 128.4 0         45.5   0         19.3  10       --   --      --
+C4    meq_lane  route  9.4   0         5.8    0         11.0  0        0    43,675  62.5
+C4    meq_corr  route  15.7  0         17.8   0         13.8  0        0    46,495  62.9
+C4    meq_slice route  10.0  0         44.6   0         10.1  19       0    13,251  80.8
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -91,6 +94,11 @@ the routed layout (``signoff_partitions.rst``); its top row is at global route.
 Run C3 is the flow at commit 3ab7395: the lane sized for its placement
 growth, and the scan enable's tree made strong before route. Its partition
 rows take hold and cells from sign-off as C2's do.
+
+Run C4 is the flow at commit 7b56a90: the partitions 518 rows tall for a
+2.5:1 slice, and the top through its clock tree, route, fill and GDS
+(``top_backend.rst``). Its rows give the flow's own figures after route, with
+the route stage's own overflow and hold at FF.
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.
@@ -108,7 +116,8 @@ after the correlator's were too.
 3. Sizes
 ========
 
-The sizes of run 4 and S7 are listed below against the plan. SLVT was not
+The sizes of run 4 and S7 are listed below against the plan. Run C4's
+outline is derived in the specification, section 6. SLVT was not
 offered to synthesis or repair, so every level has 0% SLVT cells.
 
 ========= ================ ============ ============= ==================
@@ -120,8 +129,9 @@ meq_slice 4,237 with the   27,000 own   9,518         371.8 x 185.2
           5 partitions
 ========= ================ ============ ============= ==================
 
-The slice outline is 2.0 to 1, against about 2.5 to 1 in the plan, because the
-lanes are 62 um wide and not 87.
+The slice outline of run S7 was 2.0 to 1, against about 2.5 to 1 in the plan,
+because the lanes were 62 um wide and not 87. Run C4's is 424.71 x 170.10 um,
+2.50 to 1.
 
 4. Records
 ==========
@@ -141,3 +151,9 @@ The runs that decided something have a record of their own:
   partitions in run C2.
 - ``sizing.rst`` and ``mutants.rst``: the choice of N_TAPS and the mutation
   runs.
+- ``top_backend.rst``: run C4, the outline at 2.5:1 and the top's clock tree
+  and route.
+- ``flat_timing.rst``: run X1, flat timing through every level, and its bad
+  inputs.
+- ``check_targets.rst``: run K1, the target check on the final layouts, and
+  its bad inputs.
