@@ -66,7 +66,8 @@
       "+test=reset_port",
       "+test=reset_transfer",
       "+test=seq_wait",
-      "+test=races"
+      "+test=races",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_corr"

@@ -78,7 +78,8 @@
       "+test=reset_port",
       "+test=reset_transfer",
       "+test=seq_wait",
-      "+test=races"
+      "+test=races",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps"
   },

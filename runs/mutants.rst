@@ -28,7 +28,21 @@ had a gap. Idle cycles now carry random samples and markers, and ``corr_lags`` h
 gaps inside its training blocks, one of them just before beat 255, where a capture
 that follows an idle cycle ends early. All of them are caught now.
 
-3. Survivors that stay
+3. Counter carry
+================
+
+``low == 8'hFE`` stuck at 0 in the BLOCKS counter stops the carry into the high
+byte, and it lived because no run counted more than 255 training blocks. The
+``counters`` run now captures 256 blocks at the shortest spacing of 515 beats, with
+a refused marker on each of the 259 beats between them, and reads BLOCKS and COMMITS
+at 255 and 256. On the way it takes FRAMES across both of its first carries with
+training off, and DROPS and FRAMES to saturation. The run adds about 133,000 cycles,
+1.3 s in Verilator. The slice's draw on commit 65ac255 with this run added (sign-off
+``--only bench,coverage,mutants``) caught the mutant in ``counters`` alone, and
+caught 30 of 30 mutants over all modules and 19 of 20 in control logic. Its one
+survivor is the lane input reset listed below.
+
+4. Survivors that stay
 ======================
 
 The survivors of the last runs are listed below with the reason no short test
@@ -44,10 +58,6 @@ catches them. Each run still meets its bars.
                                                   S0 valid, which is itself reset one edge
                                                   later; only a core reset shorter than
                                                   the specified 16 cycles could show it
-   ``low == 8'hFE`` stuck at 0 in the BLOCKS      the byte-full flag matters only once 255
-   counter                                        training blocks have been counted, which
-                                                  takes about 131,000 cycles, beyond a
-                                                  short run
    lane ``load_valid`` stuck at 1                 the top holds the tap index and value
                                                   between loads, so the extra shadow
                                                   writes rewrite the same value

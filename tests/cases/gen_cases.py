@@ -147,6 +147,7 @@ class Case:
         self.error_groups = []
         self.frame_signs = []
         self.sequence = [None] * 256
+        self.counts = []
         self.zero = np.zeros((4, 8), dtype=np.int64)
 
     @property
@@ -217,6 +218,10 @@ class Case:
 
     def read(self, addr, **options):
         return self.op(OP_READ, addr, **options)
+
+    def read_count(self, addr, value):
+        """A bound read whose model value must equal a count worked out by hand."""
+        self.counts.append((self.read(addr), value))
 
     def load_sequence(self, words):
         for b, word in enumerate(words):
@@ -988,9 +993,64 @@ def case_races():
     return case.finish(alt_mu={'op': position, 'landing': pilot_cycle + 20})
 
 
+def case_counters():
+    case = Case('counters', 22)
+    limit = 0xFFFF
+    sequence = unit_sequence(case.rng)
+    case.start()
+    case.load_sequence(sequence)
+    case.write(mm.ADDR_CTRL, 0)
+    case.sync()
+
+    # FRAMES with training off, read on each side of both carries into the high byte
+    frames = 0
+    for count in (255, 1, 255, 1, 88):
+        gaps = {b: 1 + b % 4 for b in range(3, count, 29)}
+        case.beats(np.zeros((count, 4, 8), dtype=np.int64), markers=range(count), gaps=gaps)
+        frames += count
+        case.idle(20)
+        case.sync()
+        case.read_count(mm.ADDR_FRAMES, frames)
+        case.sync()
+    for addr in (mm.ADDR_BLOCKS, mm.ADDR_DROPS, mm.ADDR_COMMITS):
+        case.read_count(addr, 0)
+    case.write(mm.ADDR_FRAMES, 0x5A5A0100)
+    case.read_count(mm.ADDR_FRAMES, 0)
+    case.sync()
+
+    # Blocks at the shortest spacing of 515 beats. Markers on beats 256 to 514
+    # fall from L + 1 to L + 259 and are all refused; beat 515 starts the next
+    # block. Each block adds one to BLOCKS and COMMITS, 259 to DROPS and 260 to
+    # FRAMES, so DROPS and FRAMES saturate before BLOCKS leaves its low byte.
+    case.write(mm.ADDR_CTRL, 1)
+    case.sync()
+    block = np.zeros((515, 4, 8), dtype=np.int64)
+    markers = {0} | set(range(256, 515))
+    blocks = 0
+    for count in (2, 253, 1):
+        for _ in range(count):
+            case.beats(block, markers=markers)
+        blocks += count
+        case.idle(60)
+        case.sync()
+        case.read_count(mm.ADDR_BLOCKS, blocks)
+        case.read_count(mm.ADDR_COMMITS, blocks)
+        case.read_count(mm.ADDR_DROPS, min(259 * blocks, limit))
+        case.read_count(mm.ADDR_FRAMES, min(260 * blocks, limit))
+        case.sync()
+
+    # a write of any value clears each counter
+    for addr, value in ((mm.ADDR_BLOCKS, 0), (mm.ADDR_DROPS, 0xFFFF), (mm.ADDR_COMMITS, 0x100),
+                        (mm.ADDR_FRAMES, 0xFFFFFFFF)):
+        case.write(addr, value)
+        case.read_count(addr, 0)
+    case.sync()
+    return case.finish()
+
+
 CASES = [
     case_workload, case_registers, case_offsets, case_commit_phase, case_markers, case_corr_lags,
-    case_reset_core, case_reset_port, case_reset_transfer, case_seq_wait, case_races,
+    case_reset_core, case_reset_port, case_reset_transfer, case_seq_wait, case_races, case_counters,
 ]
 
 
@@ -1019,6 +1079,8 @@ def main(names):
 def check_case(case):
     model = case.model
     name = case.name
+    for op, value in case.counts:
+        assert op['allowed'] == [value], (name, hex(op['addr']), op['allowed'], value)
     if name == 'workload':
         assert len(model.commits) == 6, len(model.commits)
         assert not model.drops
@@ -1049,6 +1111,8 @@ def check_case(case):
         assert len(model.drops) >= 2, model.drops
     if name == 'seq_wait':
         assert len(model.passes) == 3
+    if name == 'counters':
+        assert len(model.passes) == 256 and len(model.commits) == 256, (len(model.passes), len(model.commits))
 
 
 if __name__ == '__main__':
