@@ -44,13 +44,18 @@ set pins(bands) {
 # ============================================================================
 
 set pdn(pin_layer)   M9
-set pdn(m5_pitch)    10.8
+# Transmit stage 1 packs its flops and wire drivers into the south band, where M2 rails fed from M5 straps
+# 10.8 um apart dropped 2.15% of VDD; straps half as far apart cut the rails' share.
+set pdn(m5_pitch)    5.4
 set pdn(mesh_width)  1.6
 set pdn(m8_pitch)    10.8
 set pdn(m9_pitch)    21.6
 
 # Eight columns of cuts make a stack 0.58 um wide on M7, nine tracks, against 1.6 um at full strap width.
 set pdn(stack_columns) 8
+
+# Six rows of cuts keep the M6 pads of the stacks from M5 to M8 under 0.64 um.
+set pdn(stack_rows)    6
 
 # ============================================================================
 # Placement

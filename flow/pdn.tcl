@@ -57,8 +57,9 @@ if {$floorplan(kind) eq "top"} {
     add_pdn_stripe -grid core -layer M9 -width $pdn(mesh_width) -spacing 1.6 -pitch $pdn(m9_pitch) -offset 5.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
-    # Stacked cuts through V6 and V8 keep the spacing that the rule deck asks for.
-    add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+    # Stacked cuts through V6 and V8 keep the spacing that the rule deck asks for. A full-width stack under a
+    # 1.6 um M8 strap leaves M6 pads wider than the 0.64 um the deck allows, so the rows of cuts are capped.
+    add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $pdn(stack_rows)
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
     # The partitions bring their supply pins up to M6; the mesh reaches them from M9.
