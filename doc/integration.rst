@@ -9,10 +9,9 @@ Karri-MEQ Integration Notes
 1. Hand-off
 ===========
 
-The slice is delivered as a hardened block with the views listed below. The
-partitions' GDS, DEF, netlist, LEF and Liberty views are built by ``make final``
-and ``make abstract`` from a clean checkout; the slice's own views follow once
-its top level is routed.
+The slice is delivered as a hardened block of 424.71 x 170.10 um with the
+views listed below. Every level's views are built by ``make final`` and ``make
+abstract`` from a clean checkout, into ``build/LEVEL/``.
 
 .. table:: Hand-off views
 
@@ -20,11 +19,12 @@ its top level is routed.
    View              Contents
    ================= =====================================================
    GDS               merged layout of meq_slice with its partitions
-   LEF               abstract of meq_slice with pins on M4 to M7
+   LEF               abstract of meq_slice, signal pins on M4 to M6 and
+                     supply pins on M9
    Liberty           timing views at SS, TT and FF, written one corner a
                      session from the constraints without driving cells
    Netlist           final Verilog netlist of every level
-   SPEF              extracted parasitics of every level at each corner
+   SPEF              extracted parasitics of every level's own nets
    SDC               constraints of each mode
    Pin order         the pin placement script's order for each edge
    ================= =====================================================
@@ -55,8 +55,10 @@ the M9 straps.
 
 The port budgets that the chip must meet outside the slice are those of the
 Karri-MEQ Specification, section 5.1, counted from the mean clock arrival at the
-slice's port registers. The clock insertion delay of the slice is reported with
-each sign-off run in the run records.
+slice's port registers. The slice's clock insertion delay to those registers
+is about 282 ps at SS and 172 ps at FF, and the partitions' registers are
+clocked within about 20 ps of them (run records, sign-off runs W1 and W2 and
+flat timing).
 
 5. Software
 ===========

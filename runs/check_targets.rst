@@ -51,6 +51,10 @@ The standard cells exclude taps, fillers and decaps, and the utilization counts
 cells, taps and macros over the core, both as the flow's own metrics count
 them. The tolerance of 4 points is that of the floorplan settings.
 
+Run K2 is the same check as ``make check-targets`` runs it, at commit
+``1feeeaf`` on the layouts of run C5. It passed with the figures above, but for
+the top's 13,216 standard cells.
+
 3. Bad inputs
 =============
 

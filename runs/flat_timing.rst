@@ -89,6 +89,13 @@ flat session, within 32.6 ps and 18.1 ps. The limit is 35.5 ps in func, 5% of
 the period. Another 40 registers on port paths, the ends of scan chains 0 to
 19, lie in the partitions and are left out of that figure.
 
+Run X2 is the same script as ``make flat-timing`` runs it, at commit
+``1feeeaf`` on the layouts of run C5, whose top has the denser M5 straps. Setup
+is +9.5 ps at SS and +248.6 ps at FF, hold +30.1 ps at SS and +10.1 ps at FF,
+TNS 0 in both modes. The mean clk latency over all 20,506 registers is 280.9
+ps at SS and 171.9 ps at FF, the global skew 86.7 and 58.1 ps, and the port
+registers lie within 18.8 ps (SS) and 15.8 ps (FF) of that mean.
+
 3. Bad inputs
 =============
 
@@ -130,4 +137,5 @@ hold (+27.0 ps): only the annotation check stopped that run.
   check does not prove that the top was built on the partitions' current
   views.
 - The timer is the layout tool's, where sign-off runs OpenROAD; the
-  port-budget helper takes a different branch in each.
+  port-budget procedures that the constraints source take a different branch
+  in each.

@@ -79,6 +79,7 @@ C3    meq_slice groute 128.4 0         45.5   0         19.3  10       --   --  
 C4    meq_lane  route  9.4   0         5.8    0         11.0  0        0    43,675  62.5
 C4    meq_corr  route  15.7  0         17.8   0         13.8  0        0    46,495  62.9
 C4    meq_slice route  10.0  0         44.6   0         10.1  19       0    13,251  80.8
+C5    meq_slice route  13.6  0         -2.2   -3.5      10.1  28       0    13,216  80.8
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -99,6 +100,12 @@ Run C4 is the flow at commit 7b56a90: the partitions 518 rows tall for a
 2.5:1 slice, and the top through its clock tree, route, fill and GDS
 (``top_backend.rst``). Its rows give the flow's own figures after route, with
 the route stage's own overflow and hold at FF.
+
+Run C5 is the top of run C4 with M5 straps 5.4 um apart and capped stacks
+from M5 to M8 (commit 1feeeaf), after the top's first whole sign-off; the
+partitions are those of C4. Its global-route figures are at ideal clocks
+before the tree, which later delays the top's registers to the partitions'
+insertion delay (``top_backend.rst``).
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.
@@ -136,6 +143,10 @@ because the lanes were 62 um wide and not 87. Run C4's is 424.71 x 170.10 um,
 4. Records
 ==========
 
+``signoff.csv`` is written by the sign-off command with ``--record`` and holds
+the main figures of run W2 for each level; later runs are held within 2% of
+them.
+
 The runs that decided something have a record of their own:
 
 - ``scan_enable.rst``: runs 1 to 4, the scan enable in func mode.
@@ -153,7 +164,8 @@ The runs that decided something have a record of their own:
   runs.
 - ``top_backend.rst``: run C4, the outline at 2.5:1 and the top's clock tree
   and route.
-- ``flat_timing.rst``: run X1, flat timing through every level, and its bad
-  inputs.
-- ``check_targets.rst``: run K1, the target check on the final layouts, and
+- ``flat_timing.rst``: runs X1 and X2, flat timing through every level, and
   its bad inputs.
+- ``check_targets.rst``: runs K1 and K2, the target check on the final
+  layouts, and its bad inputs.
+- ``signoff_levels.rst``: the whole sign-off runs W1 and W2 of every level.

@@ -100,3 +100,36 @@ south channel to ``u_port_core.result[14]``. The figures are listed below.
    ========== ======== ======== ======== ===== ======= =======
 
 The top's utilization counts the partitions as macros over its whole core.
+
+6. Supply grid after the first sign-off (run C5)
+================================================
+
+The top's first whole sign-off (run W1 in ``signoff_levels.rst``) failed two
+checks on run C4's layout::
+
+    FAIL  ir           1 of 2 items passed, 412 s
+            fail drop/VDD: 2.147 % (at most 2), 15 mV at u_transmit.stage[313]$_DFF_P_ (138.915, 2.43)
+    FAIL  drc          3 of 5 items passed, 1750 s
+            fail rule/M6.W.2: 130 of 'Max. vertical width of M6 : 640nm' at (252.18, 4.08) ...
+            fail rule/V7.M7.EN.1: 6 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+The drop report showed a step at y = 6 um: the rows of the south band, which
+hold transmit stage 1's SDFHx4 flops and INVx8 wire drivers, sat 5 to 10 mV
+below the rows above, with a minimum halfway between two VDD straps on M5,
+10.8 um apart. The M2 rails carry that band's current sideways to the straps,
+so the top's M5 straps now stand 5.4 um apart, as in the partitions.
+
+Both DRC rules fired on the stacks from M5 to M8. A full stack under a 1.6 um
+M8 strap had 21 rows of cuts and M6 pads 1.54 um tall, against the deck's
+0.64 um for M6, and its outer V7 rows sat at the edge of their M7 pads. The
+stacks now have six rows of cuts, and the tallest M6 supply shape is 0.44 um.
+
+The change moved the top's placement. The routed top has setup +13.6 ps at SS,
+hold +10.1 ps at FF, no router DRC and 28 global-route edges one track over
+the reserve with free tracks. Before the tree, at global route, the sample
+fan-out to ``u_lane3`` misses by 2.2 ps with ideal clocks; the tree then
+delays the top's registers by about 290 ps at SS to meet the partitions'
+insertion delay, and that path has slack again after it. Flat timing on
+run C5 (``make flat-timing``) gives setup +9.5 ps at SS, hold +30.1 ps at SS
+and +10.1 ps at FF, TNS 0, and port registers within 18.8 ps of the mean
+arrival.

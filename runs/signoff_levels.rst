@@ -1,0 +1,127 @@
+.. ----------------------------------------------------------------------------
+.. signoff_levels.rst    Whole sign-off runs W1 and W2 of every level
+.. ----------------------------------------------------------------------------
+
+=====================================
+Sign-off runs W1 and W2, every level
+=====================================
+
+1. Runs
+=======
+
+Each run is ``signoff run signoff/LEVEL.toml -j 4 --record`` on every check,
+one level at a time, the partitions before the top. Run W1 judged the layouts
+of run C4: the correlator at commit 9eab960, with the documents and CI
+changes of the next two commits in the working tree, the lane at commit
+a5ccc6d, and the top at commit 83f8492. Run W2
+judged the layouts of run C5 at commit 1feeeaf, with the ``counters`` bench
+run in place, the top first and then the lane and the correlator.
+``runs/signoff.csv`` holds the figures that W2 recorded, as the command wrote
+them. The correlator's paths through its memories rest on their typical-only
+view with a 10% derate, so its timing, and the top's through its views, are
+estimates.
+
+.. table:: Verdicts
+
+   ========== ============================== ==============================
+   Level      W1                             W2
+   ========== ============================== ==============================
+   meq_lane   SIGNOFF PASS, 26 checks        SIGNOFF PASS, 26 checks
+   meq_corr   SIGNOFF PASS, 27 checks        SIGNOFF PASS, 27 checks
+   meq_slice  SIGNOFF FAIL: ir, drc          SIGNOFF PASS, 29 checks
+   ========== ============================== ==============================
+
+The IR-drop limit of 3% is shared as 1.0% for each partition and 2.0% for
+the top, so the drops add up to at most 2.12% through the correlator. A lane
+run before W1 failed only its ``record`` check, because
+``runs/signoff.csv`` had no row yet; W1 wrote the rows. The top's two misses
+in W1 and their fix are in ``top_backend.rst``, section 6::
+
+    FAIL  ir           1 of 2 items passed, 412 s
+            fail drop/VDD: 2.147 % (at most 2), 15 mV at u_transmit.stage[313]$_DFF_P_ (138.915, 2.43)
+    FAIL  drc          3 of 5 items passed, 1750 s
+            fail rule/M6.W.2: 130 of 'Max. vertical width of M6 : 640nm' at (252.18, 4.08) ...
+            fail rule/V7.M7.EN.1: 6 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+2. Excerpts of run W2
+=====================
+
+The top::
+
+    PASS  slack        36 of 36 items passed, 235 s
+            note: timed by the project's Liberty views as given, not flat: meq_lane, meq_corr
+    PASS  clocks       16 of 16 items passed, 339 s
+    PASS  ir           2 of 2 items passed, 458 s
+            note: static, with ideal supplies: VDD over its 22 pin shapes on M9; VSS over its 23 pin shapes on M9
+    PASS  lvs          7 of 7 items passed, 500 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  mutants      2 of 2 items passed, 1536 s
+            note: survivor 98 (control): rtl/meq_lane_input.sv:58: u_lane3.u_input.reset stuck at 0 ...
+    PASS  drc          3 of 3 items passed, 1920 s
+            note: the deck ran on 155 of the die's 774 windows; --seed draws others
+            note: 58542 markers lie in 15 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS meq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lane and the correlator::
+
+    PASS  slack        30 of 30 items passed, 255 s
+    PASS  clocks       10 of 10 items passed, 705 s
+    PASS  ir           2 of 2 items passed, 1030 s
+    PASS  drc          3 of 3 items passed, 1110 s
+            note: the deck ran on 36 of the die's 120 windows; --seed draws others
+    PASS  gatesim      24 of 24 items passed, 1235 s
+    SIGNOFF PASS meq_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+    PASS  slack        36 of 36 items passed, 266 s
+            note: paths that touch fakeram7_256x32, fakeram_256x64 are estimates: the timing views are typical only
+    PASS  ir           2 of 2 items passed, 949 s
+    PASS  macros       11 of 11 items passed, 969 s
+    PASS  drc          3 of 3 items passed, 1148 s
+            note: the deck ran on 36 of the die's 165 windows; --seed draws others
+    SIGNOFF PASS meq_corr: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+3. Figures
+==========
+
+The main figures of run W2 are listed below, from each run's report.
+
+.. table:: Figures of run W2
+
+   ============================= ============ ============ ============
+   Figure                        meq_lane     meq_corr     meq_slice
+   ============================= ============ ============ ============
+   Setup slack, SS (ps)          +12.9        +21.0        +21.0
+   Hold slack, FF (ps)           +10.9        +13.5        +9.9
+   Static IR drop, VDD (%)       0.31         0.84         1.28
+   Clock latency, SS (ps)        184.4        190.3        281.6
+   Clock skew, SS (ps)           15.3         25.6         34.2
+   Port skew (ps)                6.4          14.4         16.4
+   Clock pin slew, TT (ps)       36.9         40.4         32.3
+   Utilization (%)               62.45        62.85        80.78
+   Placed cells                  43,675       46,495       13,216
+   Power (mW)                    7.04         20.10        61.45
+   Lines and branches covered    100%         100%         100%
+   Mutants caught (control)      100% (80%)   96.7% (90%)  100% (95%)
+   DRC violations                0            0            0
+   ============================= ============ ============ ============
+
+The top's utilization counts the partitions as macros over its core, and its
+power counts each partition with the figure of its own run.
+
+4. What the runs leave out
+==========================
+
+- The deck ran on a sample of windows (155 of 774 at the top); other
+  windows were not checked. Markers of the rules that stock blocks also
+  break are counted and not judged.
+- The kit has no LVS deck: the GDS's metal and vias were traced to the
+  cells' pins, and no device was extracted. At the top the partitions were
+  traced to their pins and not checked inside; their own runs check them.
+- The top is timed with the partitions' Liberty views, not flat. Flat timing
+  through all levels is the project's own check (``flat_timing.rst``).
+- Equivalence and the rtl check compare with ``scan_en`` held at 0, and the
+  scan outputs are not compared. The lane's rtl check rests 1,565 of 10,317
+  compare points on 20,000 random cycles, the correlator's 1,169 of 15,740.
+- Static IR drop is computed with ideal supplies at the level's pins.
+- The memories have typical-only timing views, so every figure through them
+  is an estimate.
