@@ -168,4 +168,4 @@ The runs that decided something have a record of their own:
   its bad inputs.
 - ``check_targets.rst``: runs K1 and K2, the target check on the final
   layouts, and its bad inputs.
-- ``signoff_levels.rst``: the whole sign-off runs W1 and W2 of every level.
+- ``signoff_levels.rst``: the whole sign-off runs W1 to W3 of every level.

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. signoff_levels.rst    Whole sign-off runs W1 and W2 of every level
+.. signoff_levels.rst    Whole sign-off runs W1 to W3 of every level
 .. ----------------------------------------------------------------------------
 
-=====================================
-Sign-off runs W1 and W2, every level
-=====================================
+=========================================
+Sign-off runs W1 to W3, every level
+=========================================
 
 1. Runs
 =======
@@ -42,6 +42,18 @@ in W1 and their fix are in ``top_backend.rst``, section 6::
     FAIL  drc          3 of 5 items passed, 1750 s
             fail rule/M6.W.2: 130 of 'Max. vertical width of M6 : 640nm' at (252.18, 4.08) ...
             fail rule/V7.M7.EN.1: 6 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+Run W3 is ``make signoff`` on a clean clone of commit 6b5dc95, whose build
+folder was filled from empty by the test command just before. It ran the three
+whole runs in turn, now with the ``record`` check held to W2's figures, then
+the target check, flat timing, the equivalence proofs, the scan shift and the
+reset X simulations, and ended with exit 0 after 74 minutes::
+
+    meq_lane: SIGNOFF PASS meq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    meq_corr: SIGNOFF PASS meq_corr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    meq_slice: SIGNOFF PASS meq_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SCAN PASS: 24 chains, 1539 shift cycles
+    netlist, rp_clk phase 3.9: XCHECK PASS: outputs known from reset, txb_out as unknown as txb_in
 
 2. Excerpts of run W2
 =====================
