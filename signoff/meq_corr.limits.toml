@@ -33,3 +33,12 @@ ir_drop_pct = 1.0
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Outline at RTL freeze, from 62% use
+[[goal]]
+figure = "die_area_um2"
+max    = 14650

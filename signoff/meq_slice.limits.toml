@@ -126,3 +126,8 @@ max    = 20
 [[goal]]
 figure = "bench_training_latency_cycles"
 max    = 1200
+
+# Outline at RTL freeze, from 62% use in the partitions and the channels
+[[goal]]
+figure = "die_area_um2"
+max    = 72300
