@@ -25,7 +25,7 @@ SS_LIBS     = $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21112
                                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MEMORY_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
-FLOW_COMMON = flow/setup.tcl tools/tools.mk
+FLOW_COMMON = flow/setup.tcl tools/tools.mk $(sort $(wildcard tools/hooks/*.tcl))
 GDS_FILES   = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # Partition views that the top reads as hardened macros

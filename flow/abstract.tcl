@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 load_stage $build_dir/6_final.odb
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+source $hooks_dir/extract_timing.tcl
 
 set view $build_dir/$design
 set name ${design}_[string tolower $corner]

@@ -40,8 +40,7 @@ foreach inst [$block getInsts] {
 # the top's registers to match them.
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-    -max_skew $cts(max_skew) -max_slew $cts(max_slew)
+source $hooks_dir/cts_tree.tcl
 
 proc nearest {pin cells} {
     lassign [$pin getAvgXY] found x y
@@ -110,7 +109,7 @@ detailed_placement
 
 # Hold buffers and legalizing move registers away from their leaves; the tree is evened out again at its
 # own limits.
-repair_clock_tree -max_slew $cts(max_slew) -max_skew $cts(max_skew)
+source $hooks_dir/cts_rebalance.tcl
 detailed_placement
 check_placement -verbose
 

@@ -77,9 +77,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $route(top_layer) \
 # Repair on extracted wires
 # ============================================================================
 
-# Each round reroutes only the nets that it changed and is undone if it gains too little.
-repair_routed_timing -hold_margin $cts(hold_margin) \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+source $hooks_dir/route_repair.tcl
 
 # ============================================================================
 # Fill and supplies
@@ -95,17 +93,12 @@ check_placement -verbose
 # Checks
 # ============================================================================
 
-# The router's check after fill writes one entry a violation, and an empty file when there is none.
-file delete $build_dir/7_route.drc.rpt
-detailed_route -check_only -output_drc $build_dir/7_route.drc.rpt
-if {![file exists $build_dir/7_route.drc.rpt]} {
-    error "route: the router's check wrote no report"
-}
+set drc_report $build_dir/7_route.drc.rpt
+source $hooks_dir/route_check.tcl
 set report [open $build_dir/7_route.drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
 set antennas [check_antennas -report_file $build_dir/7_route.antenna.rpt]
-set wiring [check_wiring]
 
 # The router's patches are dropped by extraction, so the database is written first.
 save_stage 7_route
@@ -114,6 +107,6 @@ save_stage 7_route
 # Routed timing
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+source $hooks_dir/extract_timing.tcl
 report_stage 7_route [dict merge [scene_figures] [clock_figures] \
     [dict create overflow $overflow drc $violations antennas $antennas wiring $wiring]]

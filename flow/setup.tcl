@@ -7,6 +7,8 @@ set build_dir $::env(BUILD_DIR)
 set flow_dir  [file dirname [file normalize [info script]]]
 set root_dir  [file dirname $flow_dir]
 set platform  /opt/orfs/flow/platforms/asap7
+# Steps that need the router's own commands or options
+set hooks_dir $root_dir/tools/hooks
 
 # ============================================================================
 # Kit
