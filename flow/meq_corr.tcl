@@ -45,7 +45,8 @@ set pdn(m6_pitch)    5.4
 # Placement
 # ============================================================================
 
-set place(density)   0.70
+# At 0.70 the densest logic took four M5 columns past the reserve at global route; the mean use is 62%.
+set place(density)   0.65
 
 # ============================================================================
 # Scan

@@ -29,27 +29,35 @@ set floorplan(regions) {
 }
 
 # Dense bands alternate between two layers so that neighbouring pins sit two tracks apart. The transmit bus
-# starts 40 um from the west corner, where the sample bus and S0 take the south channel's tracks.
+# starts 40 um from the west corner, where the sample bus and S0 take the south channel's tracks. The register
+# port keeps to the east quarter, so that its logic and the CSR stay off the sample fan-out's way east.
 set pins(bands) {
     {left    1.5                     24.5                      {M4 M6} {smp_data[*] smp_valid smp_frame}}
     {right   {$die_height - 11.5}    {$die_height - 0.5}       {M4 M6} {eq_data[*] eq_valid eq_frame}}
     {bottom  40.0                    {$die_width * 0.5 - 12}   M5 {txb_in[*]}}
     {top     40.0                    {$die_width * 0.5 - 12}   M5 {txb_out[*]}}
     {bottom  {$die_width * 0.5 - 8}  {$die_width * 0.5 + 8}    M5 {clk rst_n rp_clk rp_rst_n}}
-    {bottom  {$die_width * 0.5 + 12} {$die_width - 2.0}        M5 {rp_req rp_write rp_addr[*] rp_wdata[*] rp_ack rp_rdata[*] scan_en scan_in[*] scan_out[*]}}
+    {bottom  {$die_width * 0.5 + 12} {$die_width * 0.72}       M5 {scan_en scan_in[*] scan_out[*]}}
+    {bottom  {$die_width * 0.72 + 4} {$die_width - 2.0}        M5 {rp_req rp_write rp_addr[*] rp_wdata[*] rp_ack rp_rdata[*]}}
 }
 
 # ============================================================================
 # Power grid
 # ============================================================================
 
-set pdn(pin_layer)   M9
+set pdn(pin_layer)     M9
 # Transmit stage 1 packs its flops and wire drivers into the south band, where M2 rails fed from M5 straps
-# 10.8 um apart dropped 2.15% of VDD; straps half as far apart cut the rails' share.
-set pdn(m5_pitch)    5.4
-set pdn(mesh_width)  1.6
-set pdn(m8_pitch)    10.8
-set pdn(m9_pitch)    21.6
+# 10.8 um apart dropped 2.15% of VDD; straps half as far apart cut the rails' share. Each strap reaches
+# every rail by a stack of cuts whose M4 pads took about a third of the horizontal tracks in the strap's
+# column, where the south channel overflowed. Those pads sit on the M3 and M4 tracks, so that each takes one.
+set pdn(strap_layer)   M5
+set pdn(strap_width)   0.12
+set pdn(strap_spacing) 0.072
+set pdn(strap_pitch)   5.4
+set pdn(rail_ongrid)   {M3 M4}
+set pdn(mesh_width)    1.6
+set pdn(m8_pitch)      10.8
+set pdn(m9_pitch)      21.6
 
 # Eight columns of cuts make a stack 0.58 um wide on M7, nine tracks, against 1.6 um at full strap width.
 set pdn(stack_columns) 8
