@@ -159,16 +159,49 @@ picture-final-%: $(BUILD)/%/6_final.gds
 	$(call PNR_ENV,$*) STAGE=6_final IMAGE=$(BUILD)/$*/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture_final.log 2>&1
 
+# Pictures of the documents, drawn afresh in PICTURE_DIR and copied to IMAGE_DIR
+PICTURE_DIR ?= $(BUILD)/pictures
+IMAGE_DIR   ?= doc/images
+
+# Level, folder of its final DEF, picture name. An old picture is removed first, so that a failed drawing
+# cannot leave it to be copied.
+define draw_final
+	@mkdir -p $(PICTURE_DIR) $(IMAGE_DIR)
+	rm -f $(PICTURE_DIR)/$(3).png
+	DESIGN=$(1) BUILD_DIR=$(2) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" STAGE=6_final IMAGE=$(PICTURE_DIR)/$(3).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(PICTURE_DIR)/$(3).log 2>&1
+	cp $(PICTURE_DIR)/$(3).png $(IMAGE_DIR)/$(3).png
+endef
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
+	$(call draw_final,meq_lane,$(BUILD)/meq_lane,meq_lane_final)
+	$(call draw_final,meq_corr,$(BUILD)/meq_corr,meq_corr_final)
+	$(call draw_final,meq_slice,$(BUILD)/meq_slice,meq_slice_final)
+
+pictures-revb: $(BUILD)/meq_slice_revb/6_final.gds
+	$(call draw_final,meq_slice,$(BUILD)/meq_slice_revb,meq_slice_revb_final)
+
+.PHONY: pictures pictures-revb
+
 # ============================================================================
 # Own checks of the final layouts
 # ============================================================================
 
 FINAL_GDS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 
-# Utilization, channels, outline, layers and SLVT share of every level
+# Utilization, channels, outline, layers, SLVT share, cell counts and the slice's port budgets
 check-targets: $(FINAL_GDS)
 	mkdir -p $(BUILD)/targets
 	BUILD=$(BUILD) $(PNR_RUN) -log $(BUILD)/targets/check_targets.log flow/check_targets.tcl > /dev/null
+
+# Revision B's top in place of the base top, and its constraints' budgets beside the base's. It stays apart
+# from check-targets, so that the base check never waits for the ECO. The GDS is the ECO's last output.
+REVISION_B_TOP = $(BUILD)/meq_slice_revb/6_final
+
+check-targets-revb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $(REVISION_B_TOP).gds
+	mkdir -p $(BUILD)/targets_revb
+	BUILD=$(BUILD) TARGETS_DIR=$(BUILD)/targets_revb TARGETS_REVISION=B \
+	  $(PNR_RUN) -log $(BUILD)/targets_revb/check_targets.log flow/check_targets.tcl > /dev/null
 
 # Setup and hold through every level at once, from each level's final netlist and parasitics, one corner a
 # session
@@ -178,6 +211,17 @@ flat-timing: $(FINAL_GDS)
 	  CORNER=$$corner OUT_DIR=$(BUILD)/flat LEVELS_DIR=$(BUILD) \
 	    $(PNR_RUN) -log $(BUILD)/flat/flat_$$corner.log flow/flat_timing.tcl > /dev/null || exit 1; \
 	done
+
+flat-timing-revb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $(REVISION_B_TOP).gds \
+                  constraints/meq_slice_revb.sdc
+	mkdir -p $(BUILD)/flat_revb
+	for corner in SS FF; do \
+	  CORNER=$$corner OUT_DIR=$(BUILD)/flat_revb LEVELS_DIR=$(BUILD) TOP_NETLIST=$(REVISION_B_TOP).v \
+	    TOP_SPEF=$(REVISION_B_TOP).spef TOP_SDC=constraints/meq_slice_revb.sdc \
+	    $(PNR_RUN) -log $(BUILD)/flat_revb/flat_$$corner.log flow/flat_timing.tcl > /dev/null || exit 1; \
+	done
+
+.PHONY: check-targets-revb flat-timing-revb
 
 # ============================================================================
 # Sign-off

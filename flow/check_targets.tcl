@@ -14,6 +14,13 @@ source $flow_dir/reports.tcl
 set levels     {meq_lane meq_corr meq_slice}
 set partitions {meq_lane meq_corr}
 
+# Revision B puts its ECO top in place of the base top and adds its constraints to the budgets held.
+set revision base
+if {[info exists ::env(TARGETS_REVISION)]} { set revision $::env(TARGETS_REVISION) }
+if {$revision ni {base B}} { error "check_targets: TARGETS_REVISION must be base or B, not $revision" }
+set top_odb $build/meq_slice/6_final.odb
+if {$revision eq "B"} { set top_odb $build/meq_slice_revb/6_final.odb }
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -26,6 +33,10 @@ set target(slvt_pct)        32.0
 set target(partition_layer) M6
 set target(signal_layer)    M7
 set target(supply_layers)   {M8 M9}
+
+# Sample input and equalized output delays of each constraints file, max and min, ps
+set budgets [dict create meq_slice {284 0}]
+if {$revision eq "B"} { dict set budgets meq_slice_revb {355 0} }
 
 # ============================================================================
 # Verdicts and figures
@@ -68,9 +79,10 @@ proc level_setup {level} {
     $child eval [list array set ::env [list DESIGN $level BUILD_DIR [file join $::build $level] BLOCK_VIEWS $views]]
     $child eval [list source [file join $::flow_dir setup.tcl]]
     set setup [dict create]
-    foreach name {tech_lef cell_lefs macro_lefs block_lefs} {
+    foreach name {tech_lef cell_lefs macro_lefs block_lefs macro_libs block_libs} {
         dict set setup $name [$child eval [list set ::$name]]
     }
+    dict set setup cell_libs [$child eval {corner_libs SS}]
     dict set setup floorplan [$child eval {array get ::floorplan}]
     interp delete $child
     return $setup
@@ -200,6 +212,40 @@ proc check_cells {level block} {
 }
 
 # ============================================================================
+# Sizes
+# ============================================================================
+
+# Placed standard cells by kind, for the size of the slice; no limit. Macros and partitions are counted
+# apart, and the top's partition instances give the copies of each partition.
+proc check_sizes {level block} {
+    set counts [dict create logic 0 taps 0 fill 0 macros 0 unplaced 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            dict incr counts macros
+            dict incr ::copies [$master getName]
+            continue
+        }
+        if {![$inst isPlaced]} {
+            dict incr counts unplaced
+            continue
+        }
+        if {[$master getType] eq "CORE_SPACER"} {
+            dict incr counts fill
+        } elseif {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP} ||
+                  [string match TAPCELL* [$master getName]]} {
+            dict incr counts taps
+        } else {
+            dict incr counts logic
+        }
+    }
+    if {[dict get $counts unplaced]} { error "[dict get $counts unplaced] standard cells are not placed" }
+    dict set counts all [expr {[dict get $counts logic] + [dict get $counts taps] + [dict get $counts fill]}]
+    foreach name {logic taps fill all macros} { figure $level placed_$name [dict get $counts $name] }
+    set ::sizes($level) $counts
+}
+
+# ============================================================================
 # Layers
 # ============================================================================
 
@@ -289,9 +335,14 @@ proc check_channels {level block} {
 # Levels
 # ============================================================================
 
+set copies [dict create]
+figure targets revision $revision
+
 foreach level $levels {
     set odb $build/$level/6_final.odb
+    if {$level eq "meq_slice"} { set odb $top_odb }
     if {[info exists ::env(TARGETS_ODB_$level)]} { set odb [file normalize $::env(TARGETS_ODB_$level)] }
+    set databases($level) $odb
     figure $level database $odb
     if {![file isfile $odb]} {
         failed_to_run $level database "no file $odb"
@@ -316,12 +367,175 @@ foreach level $levels {
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
     array unset floorplan
     array set floorplan [dict get $setup floorplan]
-    foreach group {outline cells layers channels} {
+    set setups($level) $setup
+    foreach group {outline cells sizes layers channels} {
         if {[catch { check_$group $level $block } message]} {
             failed_to_run $level $group $message
         }
     }
 }
+
+# ============================================================================
+# Slice size
+# ============================================================================
+
+set counted [expr {[info exists sizes(meq_lane)] && [info exists sizes(meq_corr)] && [info exists sizes(meq_slice)]}]
+if {$counted && [dict exists $copies meq_lane] && [dict exists $copies meq_corr]} {
+    dict set copies meq_slice 1
+    foreach name {logic taps fill all} {
+        set total 0
+        foreach level $levels {
+            incr total [expr {[dict get $copies $level] * [dict get $sizes($level) $name]}]
+        }
+        dict set slice_size $name $total
+        figure slice placed_$name $total
+    }
+    foreach level $partitions { figure $level copies [dict get $copies $level] }
+}
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Delays as written back by the timer: {port {kind value clock reference flags}}
+proc written_delays {file} {
+    set delays [dict create]
+    set in [open $file]
+    set lines [split [read $in] \n]
+    close $in
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay\s} $line]} continue
+        if {![regexp {^set_(input|output)_delay (\S+) (.*)\[get_ports \{([^\}]+)\}\]$} $line -> kind value options ports]} {
+            error "unparsed line in the written constraints: $line"
+        }
+        set clock ""
+        set reference ""
+        regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $options -> clock
+        regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $options -> reference
+        regsub {\-clock \[get_clocks \{[^\}]+\}\]} $options {} flags
+        regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $flags {} flags
+        foreach port $ports { dict lappend delays $port [list $kind $value $clock $reference [lsort $flags]] }
+    }
+    return $delays
+}
+
+# Problems of one port's delays against the budget, none when it meets it
+proc delay_problems {port kind delays limits reference} {
+    if {![dict exists $delays $port]} { return [list "$port has no $kind delay"] }
+    set problems {}
+    set values [dict create]
+    foreach entry [dict get $delays $port] {
+        lassign $entry entry_kind value clock entry_reference flags
+        if {$entry_kind ne $kind} { lappend problems "$port has an $entry_kind delay" }
+        if {$clock ne "clk"} { lappend problems "$port counts from clock '$clock'" }
+        if {$entry_reference ne $reference} {
+            lappend problems "$port counts from '$entry_reference', not at_mean_arrival's '$reference'"
+        }
+        set other [lsearch -all -inline -not -regexp $flags {^-(min|max|rise|fall|add_delay)$}]
+        if {[llength $other]} { lappend problems "$port has [join $other]" }
+        set sides [lsearch -all -inline -regexp $flags {^-(min|max)$}]
+        set edges [lsearch -all -inline -regexp $flags {^-(rise|fall)$}]
+        if {![llength $sides]} { set sides {-min -max} }
+        if {![llength $edges]} { set edges {-rise -fall} }
+        foreach side $sides {
+            foreach edge $edges {
+                if {[dict exists $values $side$edge]} { lappend problems "$port has two $side $edge delays" }
+                dict set values $side$edge $value
+            }
+        }
+    }
+    lassign $limits most least
+    foreach side {-max -min} expected [list $most $least] {
+        foreach edge {-rise -fall} {
+            if {![dict exists $values $side$edge]} {
+                lappend problems "$port has no $side $edge delay"
+            } elseif {abs([dict get $values $side$edge] - $expected) > 0.001} {
+                lappend problems "$port $side $edge [format %g [dict get $values $side$edge]] ps"
+            }
+        }
+    }
+    return $problems
+}
+
+# The top is read with its libraries, and every constraints file in both modes with the tree taken as built,
+# so that at_mean_arrival names a reference register as it does in the sign-off. The reference that the
+# delays carry must be the one at_mean_arrival gives once the file is read.
+proc check_budgets {} {
+    global budgets setups databases root_dir out_dir
+    set files [dict create]
+    dict for {name limits} $budgets {
+        set sdc $root_dir/constraints/$name.sdc
+        if {[info exists ::env(TARGETS_SDC_$name)]} { set sdc [file normalize $::env(TARGETS_SDC_$name)] }
+        figure $name constraints $sdc
+        if {[file isfile $sdc]} {
+            dict set files $name $sdc
+        } else {
+            failed_to_run $name budgets "no file $sdc"
+        }
+    }
+    if {![dict size $files]} return
+    if {![info exists setups(meq_slice)]} { error "the top's database could not be read" }
+    set setup $setups(meq_slice)
+    file mkdir $out_dir
+    ord::clear
+    read_lef [dict get $setup tech_lef]
+    foreach lef [concat [dict get $setup cell_lefs] [dict get $setup macro_lefs] [dict get $setup block_lefs]] {
+        read_lef $lef
+    }
+    read_db $databases(meq_slice)
+    set libraries [concat [dict get $setup cell_libs] [dict get $setup macro_libs] [dict get $setup block_libs]]
+    foreach library $libraries { read_liberty $library }
+    set ::clock_tree_built 1
+
+    set inputs  [lsort [lmap port [get_ports -quiet -filter "direction == input" smp_*] { get_full_name $port }]]
+    set outputs [lsort [lmap port [get_ports -quiet -filter "direction == output" eq_*] { get_full_name $port }]]
+    if {![llength $inputs] || ![llength $outputs]} { error "the top has no smp_ inputs or no eq_ outputs" }
+
+    dict for {name sdc} $files {
+        set limits [dict get $budgets $name]
+        foreach signoff_mode {func shift} {
+            set session ${name}_$signoff_mode
+            if {[catch {
+                set_mode $session
+                define_scene $session -mode $session -liberty $libraries
+                set ::SIGNOFF_MODE $signoff_mode
+                read_sdc -mode $session $sdc
+                set_mode $session
+                if {[info commands at_mean_arrival] eq ""} { error "the constraints never load at_mean_arrival" }
+                set arrival [at_mean_arrival clk]
+                set reference ""
+                set at [lsearch -exact $arrival -reference_pin]
+                if {$at >= 0} { set reference [get_full_name [lindex $arrival $at+1]] }
+                if {$reference eq ""} { error "at_mean_arrival clk names no reference register" }
+                write_sdc -mode $session $out_dir/$session.sdc
+                set delays [written_delays $out_dir/$session.sdc]
+            } message]} {
+                failed_to_run $name budgets_$signoff_mode $message
+                continue
+            }
+            figure $name reference_$signoff_mode $reference
+            lassign $limits most least
+            foreach group {sample_inputs output_delays} kind {input output} ports [list $inputs $outputs] {
+                set problems {}
+                set off 0
+                foreach port $ports {
+                    set found [delay_problems $port $kind $delays $limits $reference]
+                    if {[llength $found]} { incr off }
+                    lappend problems {*}$found
+                }
+                figure $name ${group}_${signoff_mode}_off $off
+                if {$off} {
+                    set shown "$off of [llength $ports] ports off: [lindex $problems 0]"
+                } else {
+                    set shown "[llength $ports] ports at $most / $least ps"
+                }
+                verdict $name ${group}_$signoff_mode [expr {$off == 0}] $shown "$most / $least ps at clk mean"
+            }
+        }
+    }
+}
+
+if {[catch { check_budgets } message]} { failed_to_run meq_slice budgets $message }
 
 # ============================================================================
 # Metrics and report
@@ -336,16 +550,40 @@ foreach {name value} $figures { puts $out [format "%-40s %s" $name $value] }
 close $out
 
 set out [open $out_dir/targets.rpt w]
-set line [string repeat - 112]
-puts $out [format "%-10s %-34s %-34s %-24s %s" Level Target Figure Limit Verdict]
+set line [string repeat - 118]
+puts $out [format "%-16s %-34s %-34s %-24s %s" Level Target Figure Limit Verdict]
 puts $out $line
 foreach row $rows {
     lassign $row level name figure limit word
     if {$word eq "ERROR"} {
-        puts $out [format "%-10s %-34s ERROR: %s" $level $name $figure]
+        puts $out [format "%-16s %-34s ERROR: %s" $level $name $figure]
         continue
     }
-    puts $out [format "%-10s %-34s %-34s %-24s %s" $level $name $figure $limit $word]
+    puts $out [format "%-16s %-34s %-34s %-24s %s" $level $name $figure $limit $word]
+}
+puts $out $line
+puts $out ""
+puts $out "Placed standard cells of each final database, macros and partitions apart"
+puts $out [format "%-10s %7s %10s %10s %10s %12s %10s" Level Copies Logic Taps Fill "All placed" Macros]
+foreach level $levels {
+    if {![info exists sizes($level)]} {
+        puts $out [format "%-10s not counted" $level]
+        continue
+    }
+    set count $sizes($level)
+    set times [expr {[dict exists $copies $level] ? [dict get $copies $level] : "--"}]
+    puts $out [format "%-10s %7s %10d %10d %10d %12d %10d" $level $times [dict get $count logic] \
+        [dict get $count taps] [dict get $count fill] [dict get $count all] [dict get $count macros]]
+}
+if {[info exists slice_size]} {
+    puts $out [format "%-10s %7s %10d %10d %10d %12d" slice "" [dict get $slice_size logic] \
+        [dict get $slice_size taps] [dict get $slice_size fill] [dict get $slice_size all]]
+    set with_taps [expr {[dict get $slice_size logic] + [dict get $slice_size taps]}]
+    puts $out [format "The slice holds %d cells without taps and fill, %d with taps and %d with both," \
+        [dict get $slice_size logic] $with_taps [dict get $slice_size all]]
+    puts $out "against about 320,000 placed in the first plan (Karri-MEQ Specification, section 1)."
+} else {
+    puts $out "slice      not counted, since a level or the top's partitions are missing"
 }
 puts $out $line
 if {$misses || $errors} {

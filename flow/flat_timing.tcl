@@ -16,6 +16,14 @@ if {[info exists ::env(OUT_DIR)]} { set out_dir [file normalize $::env(OUT_DIR)]
 set levels_dir $root_dir/build
 if {[info exists ::env(LEVELS_DIR)]} { set levels_dir [file normalize $::env(LEVELS_DIR)] }
 
+# The top may come from elsewhere than the levels, such as revision B with its own constraints.
+set top_netlist $levels_dir/meq_slice/6_final.v
+set top_spef    $levels_dir/meq_slice/6_final.spef
+set top_sdc     $root_dir/constraints/meq_slice.sdc
+if {[info exists ::env(TOP_NETLIST)]} { set top_netlist [file normalize $::env(TOP_NETLIST)] }
+if {[info exists ::env(TOP_SPEF)]}    { set top_spef    [file normalize $::env(TOP_SPEF)] }
+if {[info exists ::env(TOP_SDC)]}     { set top_sdc     [file normalize $::env(TOP_SDC)] }
+
 file mkdir $out_dir
 set metrics_file $out_dir/flat_$corner.metrics
 set report_file  $out_dir/flat_$corner.rpt
@@ -46,12 +54,22 @@ set commit unknown
 catch { set commit [exec git -C $root_dir rev-parse --short HEAD] }
 note "Flat timing of meq_slice at $corner, commit $commit"
 note "Levels from $levels_dir"
+note "Top constraints $top_sdc"
 note ""
+
+if {![file readable $top_sdc] || [file size $top_sdc] == 0} {
+    error "flat timing: $top_sdc is missing, unreadable or empty"
+}
+set stamp($top_sdc) [list [file size $top_sdc] [file mtime $top_sdc]]
 
 # A SPEF of another level reads with warnings only, so its design name is checked first.
 foreach level {meq_lane meq_corr meq_slice} {
     set netlist($level) $levels_dir/$level/6_final.v
     set spef($level)    $levels_dir/$level/6_final.spef
+    if {$level eq "meq_slice"} {
+        set netlist($level) $top_netlist
+        set spef($level)    $top_spef
+    }
     foreach file [list $netlist($level) $spef($level)] {
         if {![file readable $file] || [file size $file] == 0} {
             error "flat timing: $file is missing, unreadable or empty"
@@ -123,7 +141,7 @@ dict for {instance module} $partitions { read_spef -path $instance $spef($module
 set ::clock_tree_built 1
 foreach mode $modes {
     set ::SIGNOFF_MODE $mode
-    read_sdc -mode $mode $root_dir/constraints/meq_slice.sdc
+    read_sdc -mode $mode $top_sdc
 }
 unset ::SIGNOFF_MODE
 
@@ -197,22 +215,53 @@ proc group_of {pin} {
     return top
 }
 
-# Early and late arrival of the rising clk edge at a register's clock pin, latency only
-proc clock_arrival {pin scene} {
+# Early and late arrival of a clock's rising edge at a register's clock pin, latency only
+proc clock_arrival {pin scene {clock clk}} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-        error "flat timing: no rising clk arrival at [get_full_name $pin] in $scene"
+    if {![regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+        error "flat timing: no rising $clock arrival at [get_full_name $pin] in $scene"
     }
     list $early $late
 }
 
-set registers {}
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
-    lappend registers $pin
+proc clock_registers {clock} {
+    set registers {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+        lappend registers $pin
+    }
+    if {![llength $registers]} { error "flat timing: $clock reaches no register" }
+    return $registers
 }
-if {![llength $registers]} { error "flat timing: clk reaches no register" }
+
+# Registers that start or end a path from or to the ports, launched and captured by the clock
+proc port_register_cells {scene clock inputs outputs} {
+    set cells [dict create]
+    foreach {direction ports register_end} [list -from $inputs endpoint -to $outputs startpoint] {
+        foreach end [find_timing_paths $direction $ports -scenes $scene -path_delay max -group_path_count 100000 \
+                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set launch  [get_property $end startpoint_clock]
+            set capture [get_property $end endpoint_clock]
+            if {![llength $launch] || ![llength $capture]} continue
+            if {[get_name $launch] ne $clock || [get_name $capture] ne $clock} continue
+            set pin [get_property $end $register_end]
+            if {[get_property $pin is_port]} continue
+            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    return $cells
+}
+
+set registers    [clock_registers clk]
+set rp_registers [clock_registers rp_clk]
+foreach pin $rp_registers {
+    if {[group_of $pin] ne "top"} { error "flat timing: rp_clk register [get_full_name $pin] is not in the top" }
+}
+
+set request_ports  [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+set response_ports [get_ports {rp_ack rp_rdata*}]
+if {![llength $request_ports] || ![llength $response_ports]} { error "flat timing: no register port in the top" }
 
 set checked_pins [dict create]
 foreach pin [all_registers -data_pins] { dict lappend checked_pins [group_of $pin] $pin }
@@ -340,19 +389,7 @@ foreach mode $modes {
     note "paths  skew of clk between joined registers: setup [dict get $figures skew_setup_$scene] ps, hold [dict get $figures skew_hold_$scene] ps"
 
     # Port registers on clk
-    set port_registers [dict create]
-    foreach {direction ports register_end} [list -from [all_inputs] endpoint -to [all_outputs] startpoint] {
-        foreach end [find_timing_paths $direction $ports -scenes $scene -path_delay max -group_path_count 100000 \
-                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            set launch  [get_property $end startpoint_clock]
-            set capture [get_property $end endpoint_clock]
-            if {![llength $launch] || ![llength $capture]} continue
-            if {[get_name $launch] ne "clk" || [get_name $capture] ne "clk"} continue
-            set pin [get_property $end $register_end]
-            if {[get_property $pin is_port]} continue
-            dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-        }
-    }
+    set port_registers [port_register_cells $scene clk [all_inputs] [all_outputs]]
     set port_middles {}
     set inner 0
     foreach group $groups {
@@ -384,6 +421,42 @@ foreach mode $modes {
         [expr {$off_flat > $limit ? ", over the limit" : ""}]]
     note [format "ports  limit %.1f ps, the larger of 5%% of the period and 30 ps" $limit]
     if {$inner} { note "ports  $inner partition registers lie on port paths too, outside the rule" }
+
+    # Port registers on rp_clk, which are held to the limit
+    set rp_period [get_property [get_clocks rp_clk] period]
+    set rp_port_registers [port_register_cells $scene rp_clk $request_ports $response_ports]
+    set rp_middles      {}
+    set rp_port_middles {}
+    foreach pin $rp_registers {
+        lassign [clock_arrival $pin $scene rp_clk] early late
+        set middle [expr {($early + $late) / 2.0}]
+        lappend rp_middles $middle
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $rp_port_registers $cell]} { lappend rp_port_middles [list $cell $middle] }
+    }
+    if {![llength $rp_port_middles]} { error "flat timing: no rp_clk register on a register port path in $scene" }
+    set rp_mean [expr {[tcl::mathop::+ {*}$rp_middles] / [llength $rp_middles]}]
+    set ranked  [lsort -real -index 1 $rp_port_middles]
+    lassign [lindex $ranked 0] low_cell low
+    lassign [lindex $ranked end] high_cell high
+    set rp_limit [expr {max(0.05 * $rp_period, 30.0)}]
+    set rp_off   [expr {max(abs($high - $rp_mean), abs($low - $rp_mean))}]
+    set far      [expr {abs($high - $rp_mean) >= abs($low - $rp_mean) ? $high_cell : $low_cell}]
+    dict set figures rp_registers_$scene            [llength $rp_middles]
+    dict set figures rp_latency_mean_$scene         [format_ps $rp_mean]
+    dict set figures rp_port_registers_$scene       [llength $rp_port_middles]
+    dict set figures rp_port_arrival_min_$scene     [format_ps $low]
+    dict set figures rp_port_arrival_max_$scene     [format_ps $high]
+    dict set figures rp_port_spread_$scene          [format_ps $rp_off]
+    dict set figures rp_port_spread_limit_$scene    [format_ps $rp_limit]
+    note ""
+    note [format "rp     %d registers on rp_clk, mean latency %.1f ps" [llength $rp_middles] $rp_mean]
+    note [format "rp     %d on register port paths arrive at %.1f to %.1f ps" [llength $rp_port_middles] $low $high]
+    note [format "rp     farthest %.1f ps from the mean, at %s" $rp_off $far]
+    note [format "rp     limit %.1f ps, the larger of 5%% of the %.0f ps period and 30 ps" $rp_limit $rp_period]
+    if {$rp_off > $rp_limit} {
+        fail "rp_clk port register $far is [format_ps $rp_off] ps from the mean in $scene, over [format_ps $rp_limit] ps"
+    }
 
     note ""
     note "Worst setup paths"

@@ -97,3 +97,98 @@ Top at global route, correlator database absent  ``ERROR`` on the missing databa
   figure of the specification.
 - The rectangle, supply layer and bus channel verdicts were not seen to fail
   on a bad input.
+
+5. Run K3: cell counts and port budgets
+=======================================
+
+The check now also counts the placed standard cells of each final database
+and holds the slice's sample and output budgets.
+
+Every instance that is neither a macro nor a partition is a standard cell.
+It counts as a tap (``TAPCELL``, well taps and end caps), as fill (class
+CORE SPACER: fillers, and decaps, of which there are none) or otherwise as
+logic, tie cells included. A cell that is not placed stops the level. The
+copies of each partition are taken from the top's database, and the slice is
+4 x lane + correlator + top. The counts have no limit. They are printed in
+the report and written to the metrics as ``LEVEL_placed_logic``,
+``_taps``, ``_fill`` and ``_all`` and as ``slice_placed_*``.
+
+For the budgets the top's final database is read with the SS libraries, and
+the constraints in func and shift as the sign-off reads them after the clock
+tree (``clock_tree_built`` set), so that ``at_mean_arrival clk`` names a
+reference register. The timer writes the constraints back, and every
+``smp_`` input and ``eq_`` output must carry one maximum and one minimum
+delay for each edge, 284 and 0 ps, on ``clk``, with no other option and with
+the reference pin that ``at_mean_arrival clk`` gives once the file is read.
+With ``TARGETS_REVISION=B``, as ``make check-targets-revb`` runs it, the top's
+database is ``build/meq_slice_revb/6_final.odb``, and
+``constraints/meq_slice_revb.sdc`` is held to 355 and 0 ps in the same way
+besides the base file. A missing constraints file is an error. The
+revision B check is a target of its own, so that ``make check-targets``
+never waits for the ECO.
+
+Run K3 was started from the repository root at commit ``889fb72``, with the
+check changes not committed, in one layout-tool session with four threads
+and ``TARGETS_DIR`` set to a scratch folder, on the final layouts of run X3
+(``flat_timing.rst``). The base check passed in 3 s and the revision B check
+in 6 s, both with exit code 0 and the same layout figures as run K2.
+
+The placed standard cells are listed below. Revision B's top gives the same
+counts as the base top.
+
+.. table:: Placed standard cells, run K3
+
+   ========== ====== ========= ======== =========== =========== ======
+   Level      Copies Logic     Taps     Fill        All placed  Macros
+   ========== ====== ========= ======== =========== =========== ======
+   meq_lane   4      43,675    1,556    129,211     174,442     0
+   meq_corr   1      46,495    1,755    175,368     223,618     4
+   meq_slice  1      13,216    7,320    390,965     411,501     5
+   Slice             234,411   15,299   1,083,177   1,332,887
+   ========== ====== ========= ======== =========== =========== ======
+
+The slice holds 234,411 placed cells without taps and fill, 249,710 with
+taps and 1,332,887 with taps and fill, against about 320,000 in the first
+plan (Karri-MEQ Specification, section 1). That plan counted logic cells, so
+234,411 is the figure to compare, 73% of it. The four memories and the five
+partition instances are not counted.
+
+Every budget passed. Both files in both modes gave 194 sample inputs and 130
+outputs on ``clk``, with the reference pin
+``u_port_core.access_address[0]$_DFF_P_/CLK`` that ``at_mean_arrival clk``
+named:
+
+.. code-block:: text
+
+   meq_slice        sample_inputs_func                 194 ports at 284 / 0 ps            284 / 0 ps at clk mean   PASS
+   meq_slice_revb   output_delays_shift                130 ports at 355 / 0 ps            355 / 0 ps at clk mean   PASS
+
+To see the budget check fail, the revision B check was run with
+``TARGETS_SDC_meq_slice_revb`` naming a scratch file, one case at a time.
+Each run exited with code 1:
+
+============================================= =================================================================
+Revision B constraints                        Result
+============================================= =================================================================
+Base file, 300 ps for samples and outputs     ``FAIL`` in all four rows, ``194 of 194 ports off: smp_data[0]
+                                              -max -rise 300 ps``
+Base file, 355 ps, samples on ``-clock clk``  ``FAIL`` for the samples in both modes, ``smp_data[0] counts
+                                              from '', not at_mean_arrival's 'u_port_core...'``
+No such file                                  ``ERROR: no file ...``, ``FAILED, 0 misses, 1 errors``
+============================================= =================================================================
+
+In the second case the samples were set with ``-clock clk`` in place of
+``{*}$outside``. The same base file with 355 ps and ``{*}$outside`` passed.
+
+The following were not covered:
+
+- ``make check-targets`` and ``make check-targets-revb`` were not run as make
+  targets, since they write ``build/targets`` and ``build/targets_revb``. The
+  same commands were run with a scratch ``TARGETS_DIR``.
+- The reference register is chosen in this session, without parasitics. The
+  check compares the delays with ``at_mean_arrival``'s answer here, not with
+  the register that the sign-off picks on the extracted layout.
+- Only the sample and output budgets are held. The transmit bus, register
+  port and scan budgets are not.
+- The cell counts have no limit. An unplaced cell, which stops a level, was
+  not seen on a bad input.

@@ -139,3 +139,84 @@ hold (+27.0 ps): only the annotation check stopped that run.
 - The timer is the layout tool's, where sign-off runs OpenROAD; the
   port-budget procedures that the constraints source take a different branch
   in each.
+
+5. Run X3: register port registers and revision B
+=================================================
+
+The script now holds the register port's own registers to the clock-arrival
+rule as well. These are the ``rp_clk`` registers that start or end a path
+launched and captured by ``rp_clk`` from ``rp_req``, ``rp_write``,
+``rp_addr`` or ``rp_wdata``, or to ``rp_ack`` or ``rp_rdata``. Each must lie
+within the larger of 5% of the ``rp_clk`` period and 30 ps of the mean
+arrival over all ``rp_clk`` registers, which is where ``at_mean_arrival
+rp_clk`` counts the register port's 2.0 ns budgets from (Karri-MEQ
+Specification, section 5.1). The limit is derived as the 35.5 ps of ``clk``
+is, 5% of 709 ps, and comes to 200 ps in func (4 ns) and 500 ps in shift
+(10 ns). Every ``rp_clk`` register is in the top, so the flat mean and the
+top's mean are the same, and the script stops if one is found in a
+partition. A register beyond the limit fails the run. The ``clk`` figure of
+section 2 is still reported only.
+
+The top's netlist, SPEF and SDC can be given as ``TOP_NETLIST``,
+``TOP_SPEF`` and ``TOP_SDC``. Without them the script reads the same files
+as before, so ``make flat-timing`` is unchanged. ``make flat-timing-revb``
+gives it ``build/meq_slice_revb/6_final.v`` and ``.spef`` with
+``constraints/meq_slice_revb.sdc`` and writes ``build/flat_revb``.
+
+Run X3 was started from the repository root at commit ``889fb72``, with the
+script changes not committed, one layout-tool session a corner with four
+threads, with ``OUT_DIR`` set to a scratch folder and otherwise as ``make
+flat-timing`` runs it. It read the final layouts written at 08:13 (lane),
+08:15 (correlator) and 08:16 UTC (top), and revision B's written at 08:16
+UTC by the ECO flow. Their SHA-256 sums were the same before and after the
+run. The base and revision B each passed at both corners, in 14 to 20 s a
+corner.
+
+The register port's figures are listed below. They are the same in func and
+shift, and the same for revision B, whose netlist is the base's.
+
+.. table:: rp_clk port registers, run X3
+
+   =============================== ================== ==================
+   Figure                          SS                 FF
+   =============================== ================== ==================
+   rp_clk registers                84                 84
+   Mean clock latency              93.7 ps            53.8 ps
+   Registers on port paths         77                 77
+   Their clock arrival             90.1 to 95.6 ps    52.3 to 54.7 ps
+   Farthest from the mean          3.6 ps             1.5 ps
+   Limit, func and shift           200 and 500 ps     200 and 500 ps
+   =============================== ================== ==================
+
+The 77 registers are as many as the register port's 44 inputs and 33
+outputs. The base's other figures are those of run X2: setup +9.5 ps at SS
+and +248.6 ps at FF, hold +30.1 and +10.1 ps, TNS 0, and the ``clk`` port
+registers within 18.8 ps (SS) and 15.8 ps (FF) of the flat mean. Revision B
+gives the same figures but for setup at FF, +162.3 ps, and clock means up to
+0.1 ps later.
+
+To see the new check fail, a copy of the base top's SPEF was given as
+``TOP_SPEF`` at SS. In it the resistor on ``clknet_leaf_0_rp_clk`` into
+``u_port_rp.rp_ack$_DFFE_PP_/CLK`` was raised from 41.8 ohm to 1.5 Mohm.
+The run exited with 1:
+
+.. code-block:: text
+
+   rp     77 on register port paths arrive at 90.1 to 508.6 ps
+   rp     farthest 410.0 ps from the mean, at u_port_rp.rp_ack$_DFFE_PP_
+   FAIL  rp_clk port register u_port_rp.rp_ack$_DFFE_PP_ is 410.0 ps from the mean in func_ss, over 200.0 ps
+
+Hold failed in the same run (-633.6 ps in both modes), because the delayed
+register captures late. In shift the 410 ps stays within 500 ps. With 0.5
+Mohm the register was 134.2 ps from the mean, and only hold failed.
+
+The following were not covered:
+
+- ``make flat-timing`` and ``make flat-timing-revb`` were not run as make
+  targets, since they write ``build/flat`` and ``build/flat_revb``. The same
+  commands were run with a scratch ``OUT_DIR``, and the revision B target was
+  seen only as ``make -n``.
+- A port register is found from one worst path a port. An output fed through
+  logic from several registers would count only the worst of them.
+- ``scan_in[23]`` and ``scan_out[23]`` are on ``rp_clk`` but are not register
+  port pins, so the ends of chain 23 are outside the rule here.
