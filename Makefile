@@ -251,3 +251,4 @@ include tools/equiv.mk
 
 # Scan shift and reset X simulations
 include tools/sim.mk
+include eco.mk
