@@ -35,6 +35,44 @@ equiv-%: $(BUILD)/%/$$(EQUIV_STAGE_$$*).odb
 	  MACRO_LIBS="$(call equiv_macro_libs,$*)" $(EQUIV_RUN) $*
 
 # ============================================================================
+# Revision B
+# ============================================================================
+
+REVB_DIR        = $(BUILD)/meq_slice_revb
+REVB_EQUIV      = $(EQUIV_DIR)/meq_slice_revb
+REVB_BASE_EQUIV = $(EQUIV_DIR)/meq_slice_revb_base
+
+# The ECO changes no RTL, so its routed netlist is proved as the base's is, guided by the stages of the base's
+# own synthesis. The clocks are read from the base's constraints, which revision B's source.
+equiv-meq_slice_revb: $(REVB_DIR)/6_final.odb
+	rm -rf $(REVB_EQUIV)/in $(REVB_EQUIV)/synth
+	mkdir -p $(REVB_EQUIV)/in $(REVB_EQUIV)/synth
+	DESIGN=meq_slice OUT_DIR=$(REVB_EQUIV)/synth THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+	  LIB_FILES="$(SS_LIBS)" MACRO_LIBS="$(call equiv_macro_libs,meq_slice)" \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SDC_FILE=constraints/meq_slice.sdc STAGES_DIR=$(REVB_EQUIV)/in/stages \
+	  $(SYNTH_RUN) > $(REVB_EQUIV)/synth/synth.log 2>&1
+	cmp $(REVB_EQUIV)/synth/1_synth.v $(BUILD)/meq_slice/1_synth.v
+	DESIGN=meq_slice BUILD_DIR=$(REVB_DIR) STAGE=6_final NETLIST_FILE=$(REVB_EQUIV)/last.v \
+	  $(PNR_RUN) -log $(REVB_EQUIV)/write_netlist.log flow/write_netlist.tcl > /dev/null
+	EQUIV_WORK=$(REVB_EQUIV) NETLIST_FILE=$(REVB_EQUIV)/last.v SDC_FILE=constraints/meq_slice.sdc \
+	  THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SS_LIBS)" \
+	  MACRO_LIBS="$(call equiv_macro_libs,meq_slice)" $(EQUIV_RUN) meq_slice
+
+# The ECO's routed netlist against the base's, register by register with the scan chains in
+equiv-revb-base: $(BUILD)/meq_slice/6_final.odb $(REVB_DIR)/6_final.odb
+	rm -rf $(REVB_BASE_EQUIV)
+	mkdir -p $(REVB_BASE_EQUIV)
+	DESIGN=meq_slice BUILD_DIR=$(BUILD)/meq_slice STAGE=6_final NETLIST_FILE=$(REVB_BASE_EQUIV)/base.v \
+	  $(PNR_RUN) -log $(REVB_BASE_EQUIV)/write_base.log flow/write_netlist.tcl > /dev/null
+	DESIGN=meq_slice BUILD_DIR=$(REVB_DIR) STAGE=6_final NETLIST_FILE=$(REVB_BASE_EQUIV)/revb.v \
+	  $(PNR_RUN) -log $(REVB_BASE_EQUIV)/write_revb.log flow/write_netlist.tcl > /dev/null
+	EQUIV_WORK=$(REVB_BASE_EQUIV) GOLDEN_NETLIST=$(REVB_BASE_EQUIV)/base.v NETLIST_FILE=$(REVB_BASE_EQUIV)/revb.v \
+	  SDC_FILE=constraints/meq_slice.sdc THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) LIB_FILES="$(SS_LIBS)" \
+	  MACRO_LIBS="$(call equiv_macro_libs,meq_slice)" $(EQUIV_RUN) meq_slice
+
+.PHONY: equiv-meq_slice_revb equiv-revb-base
+
+# ============================================================================
 # All levels
 # ============================================================================
 

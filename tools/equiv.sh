@@ -23,6 +23,44 @@ fi
 clock_count=$(echo "$clocks" | wc -l)
 
 # ============================================================================
+# Two netlists
+# ============================================================================
+
+# With GOLDEN_NETLIST set, the placed netlist is proved against another netlist of the design instead of the
+# RTL. Both keep their scan chains and no input is held, so the registers pair one to one by name and the
+# scan paths are compared as well.
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+    mkdir -p "$work/in"
+    cp "$(realpath "$GOLDEN_NETLIST")" "$work/in/golden.v"
+    cp "$placed" "$work/in/net.v"
+    netlist_libs=()
+    for lib in $LIB_FILES $MACRO_LIBS; do
+        netlist_libs+=("'$(realpath "$lib")'")
+    done
+    {
+        echo "input_paths: ['in/golden.v', 'in/net.v']"
+        echo "verilog_design1_top: '$design'"
+        echo "verilog_design2_top: '$design'"
+        echo "liberty_files: [$(IFS=,; echo "${netlist_libs[*]}" | sed 's/,/, /g')]"
+        echo "registers: paired"
+        echo "clock: [$(printf "'%s', " $clocks | sed 's/, $//')]"
+        echo "threads: $THREADS"
+        echo "budget_wall_s: $EQUIV_WALL"
+        echo "report_json: report.json"
+        echo "log_file: eqcheck.log"
+    } > "$work/job.yaml"
+
+    # Only exit 0 is a proof: 1 is a difference, 2 no answer within the budget.
+    cd "$work"
+    start=$SECONDS
+    status=0
+    eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+    grep -A 4 -E '^(EQUIVALENT|NOT EQUIVALENT|NO ANSWER)|Verdict:' eqcheck.out || tail -5 eqcheck.out
+    echo "equiv: $design netlists exit $status after $((SECONDS - start)) s"
+    exit $status
+fi
+
+# ============================================================================
 # Reference
 # ============================================================================
 
