@@ -228,19 +228,23 @@ flat-timing-revb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $(R
 # ============================================================================
 
 # The sign-off command judges every level's routed layout, the partitions before the top and one run at a
-# time, and the project's own checks follow. Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 4
-OWN_CHECKS   := check-targets flat-timing equiv scan-sim xcheck
+# time, then revision B's ECO on the routed top, and the project's own checks follow. Every step runs, and the
+# target fails if any of them failed. SIGNOFF_FLAGS passes --release for a release.
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS  := $(LEVELS) meq_slice_revb
+OWN_CHECKS    := check-targets flat-timing equiv scan-sim xcheck
+REVB_CHECKS   := check-eco check-eco-faults check-targets-revb flat-timing-revb equiv-meq_slice_revb equiv-revb-base
 
-signoff: final abstract
+signoff: final abstract eco
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level \
-	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
-	  echo "$$level: $$(tail -n 1 $(BUILD)/signoff/$$level.log)"; \
+	for run in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/$$run.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$run \
+	    > $(BUILD)/signoff/$$run.log 2>&1 || status=1; \
+	  echo "$$run: $$(tail -n 1 $(BUILD)/signoff/$$run.log)"; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(REVB_CHECKS) || status=1; \
 	exit $$status
 
 FORCE:
@@ -252,3 +256,4 @@ include tools/equiv.mk
 # Scan shift and reset X simulations
 include tools/sim.mk
 include eco.mk
+include eco_checks.mk
