@@ -257,3 +257,4 @@ include tools/equiv.mk
 include tools/sim.mk
 include eco.mk
 include eco_checks.mk
+include handoff.mk

@@ -9,25 +9,74 @@ Karri-MEQ Integration Notes
 1. Hand-off
 ===========
 
-The slice is delivered as a hardened block of 424.71 x 170.10 um with the
-views listed below. Every level's views are built by ``make final`` and ``make
-abstract`` from a clean checkout, into ``build/LEVEL/``.
+The slice is delivered as a hardened block of 424.71 x 170.10 um, the cell
+``meq_slice``, in two revisions: the base and revision B (section 5). ``make
+handoff`` gathers the files of every level and of revision B into
+``build/handoff/``, each named after its set (``meq_lane``, ``meq_corr``,
+``meq_slice`` and ``meq_slice_revb``), with a manifest. A set holds the files
+listed below.
 
-.. table:: Hand-off views
+.. table:: Hand-off files of a set
 
-   ================= =====================================================
-   View              Contents
-   ================= =====================================================
-   GDS               merged layout of meq_slice with its partitions
-   LEF               abstract of meq_slice, signal pins on M4 to M6 and
-                     supply pins on M9
-   Liberty           timing views at SS, TT and FF, written one corner a
-                     session from the constraints without driving cells
-   Netlist           final Verilog netlist of every level
-   SPEF              extracted parasitics of every level's own nets
-   SDC               constraints of each mode
-   Pin order         the pin placement script's order for each edge
-   ================= =====================================================
+   ================ =====================================================
+   File             Contents
+   ================ =====================================================
+   SET.gds          merged layout, the top's with its partitions
+   SET.lef          abstract with the signal and supply pins
+   SET_CORNER.lib   timing view at SS, TT and FF (``ss``, ``tt``, ``ff``),
+                    in func mode, written one corner a session from the
+                    routed layout
+   SET.v            final netlist, without tap and fill cells
+   SET.spef         extracted parasitics of the level's own nets
+   SET_MODE.sdc     constraints of each mode (``func``, ``shift``)
+   SET_pins.csv     every signal pin with its edge, layer and position
+                    along the edge, and x and y, in um
+   ================ =====================================================
+
+The memories' cells in the GDS are empty, because the kit ships the memories
+without a layout.
+
+The kit's extraction rules hold a single RC corner, and the sign-off command
+extracts that same corner for SS, TT and FF. Each level therefore has one SPEF,
+which serves every corner. It is the flow's own extraction at the final stage,
+and the sign-off command extracts afresh for its own timing. A SPEF holds one level's own nets only: to time
+through the levels, each partition's SPEF is read under its instances
+(``u_lane0`` to ``u_lane3`` and ``u_corr``), as the project's flat timing does.
+
+The constraints are the project's, read by the layout tool with the mode set and
+written out again, so they need no helper script. Times are in ps and
+capacitances in fF, as in the kit's libraries. The port budgets count from the
+clock pin of one register (``-reference_pin``), the register nearest the mean
+clock arrival at SS, TT and FF, which stands for the mean of the Karri-MEQ
+Specification, section 5.1. The port driver ``BUFx4_ASAP7_75t_L`` is named
+without its library, so it is found at whichever corner is read.
+
+1.1 Manifest
+------------
+
+``build/handoff/manifest.csv`` has one row for each file, with the columns
+listed below.
+
+.. table:: Manifest columns
+
+   ========== ==========================================================
+   Column     Contents
+   ========== ==========================================================
+   file       name in ``build/handoff/``
+   level      ``meq_lane``, ``meq_corr`` or ``meq_slice``
+   revision   ``base`` or ``B``
+   corner     ``SS``, ``TT`` or ``FF`` for a timing view,
+              ``all (one RC corner)`` for parasitics, ``all`` otherwise
+   mode       ``func`` or ``shift`` for constraints, ``func`` for timing
+              views, ``all`` otherwise
+   commit     commit of the checkout that made the files, with
+              ``-dirty`` when the working tree differed from it
+   sha256     checksum of the file
+   ========== ==========================================================
+
+``make handoff`` fails when a file of any set is missing, revision B's included.
+``HANDOFF_SETS`` names a subset of the sets for a partial hand-off, whose
+manifest lists only that subset.
 
 2. Clocks and resets
 ====================
@@ -43,12 +92,39 @@ start the stream at any time after release without losing the frame marker.
 ========================
 
 Samples enter from the west at the lowest 25 um of the west edge, the equalized
-output leaves at the highest 12 um of the east edge (revision B: the east half of
-the north edge, in the same bit order), the transmit bus enters at the west half of
-the south edge and leaves at the west half of the north edge, and the register
-port, scan, clock and reset pins are on the south edge. The slice uses M1 to M7 for
-signals and M8 and M9 for its supply mesh. Supply is fed from the chip's bumps onto
-the M9 straps.
+output leaves at the highest 12 um of the east edge, the transmit bus enters at
+the west half of the south edge and leaves at the west half of the north edge,
+and the register port, scan, clock and reset pins are on the south edge. Every
+pin's position is listed in the Karri-MEQ Specification, section 6.1, and in the
+pin files. The slice uses M1 to M7 for signals and M8 and M9 for its supply mesh.
+
+3.1 Partitions
+--------------
+
+The top's netlist holds the partitions as hardened macros: ``u_lane0`` to
+``u_lane3`` of ``meq_lane`` and ``u_corr`` of ``meq_corr``. The top's GDS and LEF
+already contain them, so the chip places ``meq_slice`` alone. Wherever the top's
+netlist is read, for timing, power or equivalence, the partitions' LEF and
+Liberty must be read with it, at the same corner as the top's libraries. The
+correlator's views rest on the memories' typical-only view with a 10% derate, so
+every figure timed through them is an estimate.
+
+3.2 Supply
+----------
+
+The slice has one supply, ``VDD`` and ``VSS``. Its supply pins are the top's M9
+straps, which run north to south over the whole height, 1.6 um wide and 21.6 um
+apart on each net, alternating between ``VDD`` and ``VSS``. The chip feeds them
+from its bumps. The top's mesh on M8 and M9 reaches the partitions' supply pins,
+horizontal M6 straps 5.4 um apart, through stacked vias.
+
+The static IR-drop limit is 3% of the supply, shared as 1.0% for each partition
+and 2.0% for the top, with 4 mW assumed for each SRAM (Karri-MEQ Specification,
+section 6). Sign-off measures each level in func mode at the typical corner
+(0.7 V), with the supply held ideal on the level's own supply pins (M9 for the
+top, M6 for a partition). Run W2 measured 0.31% in the lane, 0.84% in the
+correlator and 1.28% in the top. The 3% thus begins at the M9 straps, and any
+drop in the chip's grid above them comes on top of it.
 
 4. Budgets
 ==========
@@ -60,7 +136,23 @@ is about 282 ps at SS and 172 ps at FF, and the partitions' registers are
 clocked within about 20 ps of them (run records, sign-off runs W1 and W2 and
 flat timing).
 
-5. Software
+5. Revision B
+=============
+
+In revision B the equalized output (``eq_data[127:0]``, ``eq_valid`` and
+``eq_frame``) leaves the east edge for the east half of the north edge, on M5,
+in the same bit order from west to east (Karri-MEQ Specification, sections 6.1
+and 8). Every other pin stays where it is. The sample and output budgets grow
+from 284 ps to 355 ps, and every other budget stays, so the chip has 71 ps more
+on each side of those two interfaces.
+
+Revision B's files carry the set name ``meq_slice_revb`` and the same cell name
+``meq_slice`` as the base, so a chip reads the views of one revision only. Its
+LEF and Liberty are written by the same abstract script as the base's, from
+revision B's routed layout and constraints. Both revisions use the same
+partitions.
+
+6. Software
 ===========
 
 After reset the slice passes samples through zero taps, so it outputs zeros. Load

@@ -411,6 +411,172 @@ below.
    Core                         422.55 x 167.94 um (70,963 um2)
    ============================ ============================================
 
+6.1 Pin order
+-------------
+
+Every signal pin of a level stands on one edge of its die. Positions are the pin
+centres in um from the level's own south-west corner, taken along the edge (x on
+the north and south edges, y on the east and west edges). A row holds bits of one
+bus placed in index order, and a bus whose bits alternate between two layers
+lists both. The tables were generated from the final databases by ``make pins``
+in run P1, which writes each level's pin file and these tables. The supply pins
+are straps over the whole block, not edge pins, and stand only in the LEF.
+
+6.1.1 Slice
+~~~~~~~~~~~
+
+The north edge of the slice carries the transmit bus outputs.
+
+.. table:: North edge of meq_slice, west to east
+
+   ======================== ====== ========= ======= =====
+   Pins                     Layers From (um) To (um) Count
+   ======================== ====== ========= ======= =====
+   txb_out[0]..txb_out[511] M5     40.140    200.220 512
+   ======================== ====== ========= ======= =====
+
+The east edge carries the equalized output.
+
+.. table:: East edge of meq_slice, south to north
+
+   ======================== ====== ========= ======= =====
+   Pins                     Layers From (um) To (um) Count
+   ======================== ====== ========= ======= =====
+   eq_data[0]..eq_data[127] M4, M6 158.652   169.360 128
+   eq_valid                 M4     169.452   169.452 1
+   eq_frame                 M6     169.552   169.552 1
+   ======================== ====== ========= ======= =====
+
+The south edge carries the transmit bus inputs, the clocks and resets, the
+register port and the scan ports.
+
+.. table:: South edge of meq_slice, west to east
+
+   ========================= ====== ========= ======= =====
+   Pins                      Layers From (um) To (um) Count
+   ========================= ====== ========= ======= =====
+   txb_in[0]..txb_in[511]    M5     40.140    200.220 512
+   clk                       M5     206.364   206.364 1
+   rst_n                     M5     210.348   210.348 1
+   rp_clk                    M5     214.332   214.332 1
+   rp_rst_n                  M5     218.364   218.364 1
+   scan_en                   M5     225.180   225.180 1
+   scan_in[0]..scan_in[23]   M5     226.860   265.068 24
+   scan_out[0]..scan_out[23] M5     266.748   304.956 24
+   rp_req                    M5     310.524   310.524 1
+   rp_write                  M5     312.012   312.012 1
+   rp_addr[0]..rp_addr[9]    M5     313.452   326.652 10
+   rp_wdata[0]..rp_wdata[31] M5     328.140   373.596 32
+   rp_ack                    M5     375.036   375.036 1
+   rp_rdata[0]..rp_rdata[31] M5     376.524   421.980 32
+   ========================= ====== ========= ======= =====
+
+The west edge carries the samples.
+
+.. table:: West edge of meq_slice, south to north
+
+   ========================== ====== ========= ======= =====
+   Pins                       Layers From (um) To (um) Count
+   ========================== ====== ========= ======= =====
+   smp_data[0]..smp_data[191] M4, M6 1.548     24.208  192
+   smp_valid                  M4     24.300    24.300  1
+   smp_frame                  M6     24.464    24.464  1
+   ========================== ====== ========= ======= =====
+
+6.1.2 Slice in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B the equalized output follows the transmit bus outputs on the north
+edge, as listed below. The east edge has no pins. The south and west edges are
+the same as in the base, row for row.
+
+.. table:: North edge of meq_slice revision B, west to east
+
+   ======================== ====== ========= ======= =====
+   Pins                     Layers From (um) To (um) Count
+   ======================== ====== ========= ======= =====
+   txb_out[0]..txb_out[511] M5     40.140    200.220 512
+   eq_data[0]..eq_data[127] M5     215.148   418.716 128
+   eq_valid                 M5     420.300   420.300 1
+   eq_frame                 M5     421.932   421.932 1
+   ======================== ====== ========= ======= =====
+
+6.1.3 Partitions
+~~~~~~~~~~~~~~~~
+
+The lane sends its symbols from its north edge. Its east and west edges have no
+pins.
+
+.. table:: North edge of meq_lane, west to east
+
+   ======================= ====== ========= ======= =====
+   Pins                    Layers From (um) To (um) Count
+   ======================= ====== ========= ======= =====
+   eq_data[0]..eq_data[31] M5     7.980     63.036  32
+   ======================= ====== ========= ======= =====
+
+The lane takes the samples, clock, reset, scan, pilot, configuration, tap loading
+and read-back ports on its south edge.
+
+.. table:: South edge of meq_lane, west to east
+
+   ==================================== ====== ========= ======= =====
+   Pins                                 Layers From (um) To (um) Count
+   ==================================== ====== ========= ======= =====
+   smp_data[0]..smp_data[191]           M5     2.124     43.692  192
+   smp_valid                            M5     43.932    43.932  1
+   clk                                  M5     45.612    45.612  1
+   rst_n                                M5     45.996    45.996  1
+   scan_en                              M5     46.380    46.380  1
+   scan_in[0]..scan_in[3]               M5     46.764    47.868  4
+   scan_out[0]..scan_out[3]             M5     48.252    49.356  4
+   pil_strobe                           M5     49.740    49.740  1
+   pil_bit                              M5     50.124    50.124  1
+   cfg_lms_en                           M5     50.508    50.508  1
+   cfg_mu[0]..cfg_mu[3]                 M5     50.892    51.996  4
+   cfg_out_shift[0]..cfg_out_shift[3]   M5     52.380    53.484  4
+   cfg_pilot_amp[0]..cfg_pilot_amp[6]   M5     53.868    56.124  7
+   cfg_pilot_slot[0]..cfg_pilot_slot[1] M5     56.460    56.844  2
+   tl_commit                            M5     57.228    57.228  1
+   tl_data[0]..tl_data[9]               M5     57.612    60.972  10
+   tl_index[0]..tl_index[4]             M5     61.356    62.844  5
+   tl_valid                             M5     63.228    63.228  1
+   rb_index[0]..rb_index[4]             M5     63.564    65.100  5
+   rb_data[0]..rb_data[9]               M5     65.436    68.844  10
+   ==================================== ====== ========= ======= =====
+
+The correlator has pins on its south edge only.
+
+.. table:: South edge of meq_corr, west to east
+
+   ================================ ====== ========= ======= =====
+   Pins                             Layers From (um) To (um) Count
+   ================================ ====== ========= ======= =====
+   smp_data[0]..smp_data[191]       M5     2.124     50.796  192
+   smp_valid                        M5     51.036    51.036  1
+   smp_frame                        M5     51.324    51.324  1
+   clk                              M5     53.580    53.580  1
+   rst_n                            M5     53.724    53.724  1
+   scan_en                          M5     53.868    53.868  1
+   scan_in[0]..scan_in[3]           M5     54.012    54.492  4
+   scan_out[0]..scan_out[3]         M5     54.636    55.068  4
+   cfg_delay[0]..cfg_delay[2]       M5     55.212    55.500  3
+   cfg_mf_shift[0]..cfg_mf_shift[3] M5     55.692    56.124  4
+   cfg_train_en                     M5     56.268    56.268  1
+   sq_ack                           M5     56.412    56.412  1
+   sq_addr[0]..sq_addr[7]           M5     56.556    57.612  8
+   sq_rdata[0]..sq_rdata[31]        M5     57.756    62.412  32
+   sq_req                           M5     62.556    62.556  1
+   sq_wdata[0]..sq_wdata[31]        M5     62.700    67.356  32
+   sq_write                         M5     67.500    67.500  1
+   trn_drop                         M5     67.692    67.692  1
+   trn_pass                         M5     67.836    67.836  1
+   tl_valid                         M5     70.284    70.284  1
+   tl_commit                        M5     70.956    70.956  1
+   tl_index[0]..tl_index[4]         M5     71.580    74.220  5
+   tl_data[0]..tl_data[39]          M5     74.892    100.524 40
+   ================================ ====== ========= ======= =====
+
 7. Memories
 ===========
 
@@ -430,3 +596,11 @@ is an ECO on the routed base database of ``meq_slice``: the clock tree, macros,
 partition placements and all other pins stay as they are, and at most 3% of each
 level's standard cells may be added, resized or moved. The ECO is proved equivalent
 and signed off against the same limits with its own configuration.
+
+The 130 ``eq_`` pins of revision B stand in one band on M5 along the north edge,
+from x = 214.355 um (half the die width plus 2.0 um) to x = 422.71 um (the die
+width less 2.0 um). They are placed from west to east in the order
+``eq_data[0]`` to ``eq_data[127]``, ``eq_valid``, ``eq_frame``, pin i at the
+band's start plus (i + 0.5) times 1.603 um (the band's width over 130), and each
+is moved onto the die edge. The O registers already sit in the east half of the
+north channel under the band. Section 6.1 lists the pins of both revisions.
