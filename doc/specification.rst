@@ -46,7 +46,10 @@ four symbols per clock at any N. The first plan set N to 7 with 64,000 cells a
 lane, 36,000 for the correlator and 27,000 for the top, about 320,000 placed. Trial
 synthesis gave fewer cells than that at every N from 4 to 8, so N is 8, the value
 nearest the planned size, and the table gives the sizes synthesized at N = 8,
-about 200,000 cells in all.
+about 200,000 cells in all. The ``cells`` entry of each level's sign-off limits
+(128,000, 72,000 and 54,000) is not a planned size. It is the figure that the
+sign-off size check multiplies, set at twice the first plan's estimate as a ceiling,
+because synthesis settings alone move the count by half.
 
 2. Data formats and function
 ============================
