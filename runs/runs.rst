@@ -80,6 +80,9 @@ C4    meq_lane  route  9.4   0         5.8    0         11.0  0        0    43,6
 C4    meq_corr  route  15.7  0         17.8   0         13.8  0        0    46,495  62.9
 C4    meq_slice route  10.0  0         44.6   0         10.1  19       0    13,251  80.8
 C5    meq_slice route  13.6  0         -2.2   -3.5      10.1  28       0    13,216  80.8
+C6    meq_lane  route  9.4   0         5.8    0         11.0  0        0    43,675  62.5
+C6    meq_corr  route  19.0  0         16.1   0         10.0  0        0    45,758  62.4
+C6    meq_slice route  3.0   0         30.9   0         10.6  0        0    14,878  80.8
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -106,6 +109,13 @@ from M5 to M8 (commit 1feeeaf), after the top's first whole sign-off; the
 partitions are those of C4. Its global-route figures are at ideal clocks
 before the tree, which later delays the top's registers to the partitions'
 insertion delay (``top_backend.rst``).
+
+Run C6 is the flow at commit 9f93e18 after the south channel's track count
+(``slice_channel_tracks.rst``): the register port in the east quarter of the
+south edge, the pads of the rail stacks on tracks, and the correlator placed
+at a density of 0.65. The lane is that of C5, byte for byte. Its overflow
+column is the route stage's own, which is 0 at every level; the top's global
+route stage leaves 7 edges (``signoff/pending``).
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.
