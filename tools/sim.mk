@@ -85,7 +85,7 @@ xcheck-rtl: tests/xcheck/slice_xcheck_tb.sv
 	mkdir -p $(SIM_DIR)/xcheck
 	for phase in $(XCHECK_PHASES); do \
 	  log=$(SIM_DIR)/xcheck/rtl_$$phase.log; \
-	  $(SIM_RUN) tb/models/ICGx1_ASAP7_75t_L.v $(MEMORY_MODELS) $(RTL_FILES) tests/xcheck/slice_xcheck_tb.sv \
+	  $(SIM_RUN) tb/models/ICGx1_ASAP7_75t_L.v tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v $(MEMORY_MODELS) $(RTL_FILES) tests/xcheck/slice_xcheck_tb.sv \
 	    --top slice_xcheck_tb +rp_phase_ns=$$phase > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
 	  tail -n 1 $$log | grep -q '^XCHECK PASS' || { tail -n 40 $$log; exit 1; }; \
 	  echo "rtl, rp_clk phase $$phase: $$(tail -n 1 $$log)"; \

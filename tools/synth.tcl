@@ -37,6 +37,14 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The metal revision's tie cells are instantiated in the RTL and kept with their nets, so that the ID read
+# takes its bits through them and a metal-only change can rewire any bit.
+set revision_ties [get_cells -quiet -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]
+}
+
 # ============================================================================
 # Build and reports
 # ============================================================================
