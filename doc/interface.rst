@@ -121,8 +121,9 @@ ignored on writes. Unlisted addresses in 0x000-0x0FF read 0.
    ======= ========== ====== ========= =================================================
    Address Name       Bits   Reset     Function
    ======= ========== ====== ========= =================================================
-   0x000   ID         31:0   0x4D51_00 read only; bits 7:0 give N
-                             0N
+   0x000   ID         7:0    N         read only: the tap count N
+                      15:8   0         read only: metal revision, 0 in the base layers
+                      31:16  0x4D51    read only: block code
    0x001   CTRL       0      0         train_en: capture and load training blocks
                       1      0         lms_en: pilot LMS updates in every lane
    0x002   EQ_CFG     3:0    6         out_shift
@@ -138,6 +139,10 @@ ignored on writes. Unlisted addresses in 0x000-0x0FF read 0.
    0x006   COMMITS    15:0   0         tap commits
    0x007   FRAMES     15:0   0         frame markers seen
    ======= ========== ====== ========= =================================================
+
+ID bits 15:8 are the metal revision. Each bit is driven through kept tie cells of
+both polarities, so that a change to the metal layers alone can set any value; the
+base layers read 0, and each metal-only revision states its value.
 
 The four counters saturate at 0xFFFF. A write of any value to a counter sets it to
 0. An event in the same cycle as that write is counted after it, so the counter

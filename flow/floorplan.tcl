@@ -11,6 +11,15 @@ read_constraints
 
 source $flow_dir/scan_swap.tcl
 
+# The metal revision's tie cells and their nets stay as synthesis left them, unbuffered and unshared, so
+# that a metal-only change can move any bit from its low tie to its high one.
+set revision_ties [get_cells -quiet *u_metal_rev*]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]
+    puts "floorplan: [llength $revision_ties] revision tie cells held"
+}
+
 # ============================================================================
 # Outline
 # ============================================================================

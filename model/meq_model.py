@@ -29,6 +29,9 @@ ADDR_COMMITS  = 0x006
 ADDR_FRAMES   = 0x007
 COUNTERS      = (ADDR_BLOCKS, ADDR_DROPS, ADDR_COMMITS, ADDR_FRAMES)
 
+# ID bits 15:8: the metal revision, 0 in the base layers
+METAL_REVISION = 0
+
 EQ_CFG_MASK   = 0x7FF1FF
 
 
@@ -180,7 +183,7 @@ class Registers:
 
     def read(self, addr):
         if addr == ADDR_ID:
-            return 0x4D510000 | self.n_taps
+            return 0x4D510000 | (METAL_REVISION << 8) | self.n_taps
         return self.values.get(addr, 0)
 
     def count(self, addr):
@@ -580,7 +583,7 @@ class SliceModel:
                 for acc in self.window_states(self.tap_history, first, last):
                     values.append(int(acc[lane, rail, tap] >> 8) & 0xFFFFFFFF)
         elif addr == ADDR_ID:
-            values = [0x4D510000 | self.n]
+            values = [0x4D510000 | (METAL_REVISION << 8) | self.n]
         elif addr < 0x100:
             for regs in self.window_states(self.reg_history, first, last):
                 values.append(regs.get(addr, 0))

@@ -41,7 +41,7 @@ module meq_slice_csr
   localparam logic [7:0] ADDR_COMMITS = 8'h06;
   localparam logic [7:0] ADDR_FRAMES  = 8'h07;
 
-  // Reset values
+  // Reset values; ID bits 15:8 come from the metal revision field
   localparam logic [31:0] ID_VALUE        = 32'h4D51_0000 | 32'(N_TAPS);
   localparam logic [3:0]  OUT_SHIFT_RESET = 4'd6;
   localparam logic [4:0]  LAG_FIELD_RESET = 5'(LAG_RESET);
@@ -64,6 +64,7 @@ module meq_slice_csr
   logic [15:0]       drops;
   logic [15:0]       commits;
   logic [15:0]       frames;
+  logic [7:0]        metal_revision;
 
   // lag_offset check
   // A write whose offset gives an odd sum or a delay outside 0 to 7 leaves
@@ -180,10 +181,16 @@ module meq_slice_csr
     .value   (frames)
   );
 
+  // Metal revision, 0 in the base layers. The field's tie cells were added after RTL freeze so that a
+  // metal-only change can set the revision that software reads, which the RTL alone could not.
+  meq_metal_rev u_metal_rev (
+    .revision (metal_revision)
+  );
+
   // Read data, registered to keep the multiplexer out of the port's result path
   always_ff @(posedge clk) begin
     case (address)
-      ADDR_ID:      read_data <= ID_VALUE;
+      ADDR_ID:      read_data <= ID_VALUE | {16'd0, metal_revision, 8'd0};
       ADDR_CTRL:    read_data <= {30'd0, lms_en, train_en};
       ADDR_EQ_CFG:  read_data <= {9'd0, pilot_amp, mf_shift, 3'd0, lag_offset, out_shift};
       ADDR_MU:      read_data <= {16'd0, mu};
