@@ -22,6 +22,7 @@ module meq_slice_tb;
   // ==========================================================================
 
   string test;
+  string cases;
   real   period_ns;
   real   rp_period_ns;
   logic  clk    = 1'b0;
@@ -30,6 +31,9 @@ module meq_slice_tb;
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    // Folder of the runs' vectors, from the project's root
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.709;
     if (!$value$plusargs("rp_period_ns=%f", rp_period_ns))
@@ -157,11 +161,11 @@ module meq_slice_tb;
 
   initial begin
     #(0.001);
-    $readmemh({"tests/cases/", test, "/params.hex"}, params);
-    $readmemh({"tests/cases/", test, "/stim.hex"}, stim_mem);
-    $readmemh({"tests/cases/", test, "/expect.hex"}, expect_mem);
-    $readmemh({"tests/cases/", test, "/expect_alt.hex"}, alt_mem);
-    $readmemh({"tests/cases/", test, "/events.hex"}, event_mem);
+    $readmemh({cases, "/", test, "/params.hex"}, params);
+    $readmemh({cases, "/", test, "/stim.hex"}, stim_mem);
+    $readmemh({cases, "/", test, "/expect.hex"}, expect_mem);
+    $readmemh({cases, "/", test, "/expect_alt.hex"}, alt_mem);
+    $readmemh({cases, "/", test, "/events.hex"}, event_mem);
     stim_count   = params[0];
     expect_count = params[1];
     event_count  = params[3];

@@ -315,6 +315,7 @@ module meq_tb_port #(
 
   initial begin
     string test;
+    string cases;
     int unsigned count;
     errors        = 0;
     done          = 0;
@@ -328,8 +329,10 @@ module meq_tb_port #(
     pending_start = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    $readmemh({"tests/cases/", test, "/params.hex"}, params);
-    $readmemh({"tests/cases/", test, "/ops.hex"}, op_mem);
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    $readmemh({cases, "/", test, "/params.hex"}, params);
+    $readmemh({cases, "/", test, "/ops.hex"}, op_mem);
     count = params[2];
 
     repeat (4) @(posedge rp_clk);
