@@ -36,7 +36,7 @@ BLOCK_GDS_meq_slice   = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gd
 inputs_synth     = $(RTL_FILES) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_FILES_$(1))
 inputs_floorplan = $(BUILD)/$(1)/1_synth.v constraints/$(1).sdc flow/$(1).tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
 inputs_pdn       = $(BUILD)/$(1)/2_floorplan.odb flow/$(1).tcl flow/pdn.tcl $(FLOW_COMMON)
-inputs_place     = $(BUILD)/$(1)/3_pdn.odb constraints/$(1).sdc flow/$(1).tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/reports.tcl $(FLOW_COMMON)
+inputs_place     = $(BUILD)/$(1)/3_pdn.odb constraints/$(1).sdc flow/$(1).tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/reports.tcl $(FLOW_COMMON)
 inputs_groute    = $(BUILD)/$(1)/4_place.odb flow/$(1).tcl flow/groute.tcl flow/reports.tcl $(FLOW_COMMON)
 inputs_cts       = $(BUILD)/$(1)/4_place.odb constraints/$(1).sdc flow/$(1).tcl flow/cts.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
 inputs_route     = $(BUILD)/$(1)/6_cts.odb constraints/$(1).sdc flow/$(1).tcl flow/route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
@@ -188,6 +188,21 @@ pictures-revb: $(BUILD)/meq_slice_revb/6_final.gds
 # ============================================================================
 
 FINAL_GDS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
+
+# Spare-cell report of each final database: one session a level, then one report of all
+SPARE_LEVELS ?= $(LEVELS)
+spares: $(foreach level,$(SPARE_LEVELS),$(BUILD)/$(level)/6_final.gds)
+	@mkdir -p $(BUILD)/spares
+	rm -f $(BUILD)/spares/spares.rpt $(BUILD)/spares/spares.metrics
+	for level in $(SPARE_LEVELS); do \
+	  SPARES_LEVEL=$$level SPARES_ODB=$(BUILD)/$$level/6_final.odb SPARES_DIR=$(BUILD)/spares \
+	    $(PNR_RUN) -log $(BUILD)/spares/$$level.log flow/spare_report.tcl > /dev/null || exit 1; \
+	  cat $(BUILD)/spares/$$level.rpt >> $(BUILD)/spares/spares.rpt; \
+	  cat $(BUILD)/spares/$$level.metrics >> $(BUILD)/spares/spares.metrics; \
+	done
+	grep -v '^ *cluster' $(BUILD)/spares/spares.rpt
+
+.PHONY: spares
 
 # Utilization, channels, outline, layers, SLVT share, cell counts and the slice's port budgets
 check-targets: $(FINAL_GDS)

@@ -364,7 +364,12 @@ bus climbs from south to north on M7 over the partitions between its two stages.
 
 The south and north channels are the bus channels. Every other channel, and the
 west and east strips, is a plain channel of at most 12 um. The partitions are
-placed at 62% utilization. The correlator sits at the west end, because only the
+placed at 62% utilization, within 2 points either way. The tolerance covers the
+row grid (the core is whole rows of 0.27 um and whole sites of 0.054 um, under
+0.1 point), the spare cells of section 9.1 (about 0.3 point), the growth that
+repair and the clock tree add, which differs by up to 1.5 points between runs of
+the same netlist, and, in the correlator, its memories, which count at their full
+outline while their halos stay empty of cells. The correlator sits at the west end, because only the
 sample bus and the narrow tap and sequence buses connect it. Its four memories sit
 at its west or north side with their pins facing its logic and room for hold
 buffers. The O registers sit in the east half of the north channel under the pins
@@ -607,3 +612,56 @@ width less 2.0 um). They are placed from west to east in the order
 band's start plus (i + 0.5) times 1.603 um (the band's width over 130), and each
 is moved onto the die edge. The O registers already sit in the east half of the
 north channel under the band. Section 6.1 lists the pins of both revisions.
+
+9. Metal-only changes
+=====================
+
+A late functional change, made after the base layers are fixed, must be possible
+in the metal layers alone. Every level carries spare cells for it, and the ID
+register carries a revision field that metal sets.
+
+9.1 Spare cells
+---------------
+
+Spare cells stand in clusters. One cluster holds, all RVT and of types that the
+design's netlists already use:
+
+- one scan flip-flop ``SDFHx1``, the type that scan insertion gives the design's
+  registers, so that a flop brought into use can join a chain;
+- two ``AO22x1``, one ``AO21x1``, two ``AND2x2``, one ``OR2x2``, one ``NAND2x1``,
+  two ``NOR2x1`` and two ``INVx1``;
+- one ``TIELOx1`` that ties every input of the cluster, the flop's clock
+  included. Outputs stay open.
+
+That is enough for a register with enable and synchronous reset (the flop, an
+``AO22x1`` as the enable mux, an inverter on the flop's ``QN`` and a ``NOR2x1``
+for the reset), a 2:1 mux (``AO22x1`` and an inverter for the select) and a few
+and/or/inverting gates at once.
+
+The clusters are placed after global placement, spread in farthest-point order
+over the level's standard cells and its free rows (not over macros, partitions
+or the top's region bands): each new cluster goes to the place then farthest from
+any cluster. Their number is the larger of two: the share, about 0.5% of each
+partition's standard cells and about 1% of the top's, and the reach, that every
+standard cell of a partition and of the top's channels has a cluster centre
+within about 30 um. At the top the reach sets the number: its cells stand in
+channels 5.4 to 16.2 um wide and about 1,700 um long in all, and 30 um of reach
+along them takes about 40 clusters, some 3% of the top's final cells, where 1%
+would leave cells more than 80 um from a cluster.
+
+Gates and tie cells are held from optimization. The flops are left free for the
+clock-tree builder, which passes them by since their clocks are tied off.
+Legalization then places every spare on free sites near its cluster's centre.
+Spares count in the utilization of section 6; the target check also gives it
+without them.
+
+9.2 Metal revision
+------------------
+
+ID bits 15:8 are the metal revision (Karri-MEQ Interface, section 4.1). Each bit
+is driven by a kept ``TIELOx1`` and has a kept ``TIEHIx1`` beside it, both held
+from optimization with their nets. The base layers wire every bit to its low tie
+and read 0; a metal-only revision moves a bit's wire to its high tie. This is an
+RTL change after freeze: without it no metal-only change could say which revision
+software reads.
+

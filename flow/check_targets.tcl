@@ -26,6 +26,8 @@ if {$revision eq "B"} { set top_odb $build/meq_slice_revb/6_final.odb }
 # ============================================================================
 
 set target(utilization)     62.0
+# Karri-MEQ Specification, section 6: a partition's utilization lies within 2 points of 62%.
+set target(utilization_tol) 2.0
 set target(max_channel)     12.0
 set target(ratio_min)       2.4
 set target(ratio_max)       2.6
@@ -207,8 +209,26 @@ proc check_cells {level block} {
 
     set use [dict get $cells utilization]
     figure $level utilization_pct $use
-    verdict $level utilization [expr {abs($use - $target(utilization)) <= $floorplan(tolerance)}] \
-        "$use %" "$target(utilization) +- $floorplan(tolerance) %"
+    verdict $level utilization [expr {abs($use - $target(utilization)) <= $target(utilization_tol)}] \
+        "$use %" "$target(utilization) +- $target(utilization_tol) %"
+
+    # The same without the spare cells and their ties
+    set spare_area 0.0
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / 1e6}]
+        incr spares
+    }
+    if {$spares == 0} { error "no spare cells" }
+    set core_area [dict get $cells core_area]
+    set bare [format %.2f [expr {$use - 100.0 * $spare_area / $core_area}]]
+    figure $level spare_cells $spares
+    figure $level spare_area_um2 [format %.1f $spare_area]
+    figure $level utilization_without_spares_pct $bare
+    verdict $level utilization_without_spares [expr {abs($bare - $target(utilization)) <= $target(utilization_tol)}] \
+        "$bare %" "$target(utilization) +- $target(utilization_tol) %"
 }
 
 # ============================================================================

@@ -48,6 +48,10 @@ set pdn(m6_pitch)    5.4
 # At 0.70 the densest logic took four M5 columns past the reserve at global route; the mean use is 62%.
 set place(density)   0.65
 
+# Spare cells: about 0.5% of the partition's standard cells (spares.tcl)
+set spare(share)     0.5
+set spare(radius)    25.0
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -36,6 +36,10 @@ set pdn(m6_pitch)    5.4
 
 set place(density)   0.70
 
+# Spare cells: about 0.5% of the partition's standard cells (spares.tcl)
+set spare(share)     0.5
+set spare(radius)    25.0
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -84,6 +84,11 @@ set place(columns) {
     {u_transmit.txb_out* txb_out top}
 }
 
+# Spare cells: about 1% of the top's standard cells asked, but every cell of the channels needs a cluster
+# within 30 um, which sets the count here (spares.tcl).
+set spare(share)     1.0
+set spare(radius)    30.0
+
 # ============================================================================
 # Scan
 # ============================================================================

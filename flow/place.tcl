@@ -179,6 +179,10 @@ if {[info exists place(unbuffered_from)]} {
 global_placement -timing_driven -density $place(density)
 place_bus_columns
 
+# Spare-cell clusters join after global placement, before repair and legalization.
+source $flow_dir/spares.tcl
+spare_insert
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
