@@ -38,6 +38,7 @@
       "rtl/meq_corr_window.sv",
       "rtl/meq_slice.sv",
       "rtl/meq_slice_counter.sv",
+      "rtl/meq_metal_rev.sv",
       "rtl/meq_slice_csr.sv",
       "rtl/meq_slice_frame.sv",
       "rtl/meq_slice_input.sv",
