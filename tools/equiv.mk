@@ -79,3 +79,50 @@ equiv-revb-base: $(BUILD)/meq_slice/6_final.odb $(REVB_DIR)/6_final.odb
 equiv: $(addprefix equiv-,$(LEVELS))
 
 .PHONY: equiv
+
+# ============================================================================
+# ECO 1
+# ============================================================================
+
+# The ECO's routed netlist against the patched RTL, guided by the stages of the patched RTL's own synthesis,
+# which must give the netlist that sign-off's equivalence reads (files.synth) byte for byte.
+define equiv_eco1
+$(EQUIV_DIR)/$(1)/done: $(BUILD)/$(1)/6_final.odb $(ECO1_SYNTH)/1_synth.v
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/synth
+	DESIGN=meq_slice OUT_DIR=$(EQUIV_DIR)/$(1)/synth THREADS=$(THREADS) RTL_FILES="$$(ECO1_RTL_FILES)" \
+	  LIB_FILES="$(SS_LIBS)" MACRO_LIBS="$$(call equiv_macro_libs,meq_slice)" \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SDC_FILE=constraints/meq_slice.sdc STAGES_DIR=$(EQUIV_DIR)/$(1)/in/stages \
+	  $(SYNTH_RUN) > $(EQUIV_DIR)/$(1)/synth/synth.log 2>&1
+	cmp $(EQUIV_DIR)/$(1)/synth/1_synth.v $(ECO1_SYNTH)/1_synth.v
+	DESIGN=meq_slice BUILD_DIR=$(BUILD)/$(1) STAGE=6_final NETLIST_FILE=$(EQUIV_DIR)/$(1)/last.v \
+	  $(PNR_RUN) -log $(EQUIV_DIR)/$(1)/write_netlist.log flow/write_netlist.tcl > /dev/null
+	EQUIV_WORK=$(EQUIV_DIR)/$(1) NETLIST_FILE=$(EQUIV_DIR)/$(1)/last.v SDC_FILE=constraints/meq_slice.sdc \
+	  THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) RTL_FILES="$$(ECO1_RTL_FILES)" LIB_FILES="$(SS_LIBS)" \
+	  MACRO_LIBS="$$(call equiv_macro_libs,meq_slice)" $(EQUIV_RUN) meq_slice
+	touch $$@
+
+# The ECO's routed netlist against its start's, register by register: every compare point but those of the
+# patched cones (eco/meq_slice_eco1.points) must be proved equal, and each of those must differ.
+$(EQUIV_DIR)/$(1)_start/done: $(BUILD)/$(1)/6_final.odb $(ECO1_FROM_$(2))/6_final.odb eco/meq_slice_eco1.points \
+                               tools/eco_points.py
+	rm -rf $(EQUIV_DIR)/$(1)_start
+	mkdir -p $(EQUIV_DIR)/$(1)_start
+	DESIGN=meq_slice BUILD_DIR=$(ECO1_FROM_$(2)) STAGE=6_final NETLIST_FILE=$(EQUIV_DIR)/$(1)_start/start.v \
+	  $(PNR_RUN) -log $(EQUIV_DIR)/$(1)_start/write_start.log flow/write_netlist.tcl > /dev/null
+	DESIGN=meq_slice BUILD_DIR=$(BUILD)/$(1) STAGE=6_final NETLIST_FILE=$(EQUIV_DIR)/$(1)_start/eco.v \
+	  $(PNR_RUN) -log $(EQUIV_DIR)/$(1)_start/write_eco.log flow/write_netlist.tcl > /dev/null
+	EQUIV_WORK=$(EQUIV_DIR)/$(1)_start GOLDEN_NETLIST=$(EQUIV_DIR)/$(1)_start/start.v \
+	  NETLIST_FILE=$(EQUIV_DIR)/$(1)_start/eco.v EQUIV_DIFFERENCES=64 \
+	  SDC_FILE=constraints/meq_slice.sdc THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) LIB_FILES="$(SS_LIBS)" \
+	  MACRO_LIBS="$$(call equiv_macro_libs,meq_slice)" $(EQUIV_RUN) meq_slice || true
+	$(PYTHON_EXE) tools/eco_points.py $(EQUIV_DIR)/$(1)_start eco/meq_slice_eco1.points $(BUILD)/$(1)/eco1_spares.csv
+	touch $$@
+
+equiv-$(1): $(EQUIV_DIR)/$(1)/done
+equiv-$(1)-start: $(EQUIV_DIR)/$(1)_start/done
+.PHONY: equiv-$(1) equiv-$(1)-start
+endef
+
+$(eval $(call equiv_eco1,meq_slice_eco1,base))
+$(eval $(call equiv_eco1,meq_slice_revb_eco1,revb))

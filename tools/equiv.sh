@@ -46,6 +46,9 @@ if [ -n "${GOLDEN_NETLIST:-}" ]; then
         echo "clock: [$(printf "'%s', " $clocks | sed 's/, $//')]"
         echo "threads: $THREADS"
         echo "budget_wall_s: $EQUIV_WALL"
+        if [ -n "${EQUIV_DIFFERENCES:-}" ]; then
+            echo "max_reported_differences: $EQUIV_DIFFERENCES"
+        fi
         echo "report_json: report.json"
         echo "log_file: eqcheck.log"
     } > "$work/job.yaml"
@@ -55,6 +58,7 @@ if [ -n "${GOLDEN_NETLIST:-}" ]; then
     start=$SECONDS
     status=0
     eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+    echo "$status" > status
     grep -A 4 -E '^(EQUIVALENT|NOT EQUIVALENT|NO ANSWER)|Verdict:' eqcheck.out || tail -5 eqcheck.out
     echo "equiv: $design netlists exit $status after $((SECONDS - start)) s"
     exit $status

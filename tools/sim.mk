@@ -105,3 +105,32 @@ xcheck-netlist: $(SIM_DIR)/cells/models.f tests/xcheck/slice_xcheck_tb.sv $(XCHE
 xcheck: xcheck-rtl xcheck-netlist
 
 .PHONY: scan-sim xcheck xcheck-rtl xcheck-netlist
+
+# ============================================================================
+# ECO 1's bench on both RTLs
+# ============================================================================
+
+# The patched bench (its copy's testbench and vectors) on the patched RTL, where its changed runs must
+# pass, and on the base's RTL, where each of them must fail: that is what shows the new checks see the change.
+ECO1_BENCH_RUNS  := registers offsets reset_core
+ECO1_BENCH_FILES  = tb/models/ICGx1_ASAP7_75t_L.v tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v \
+                    $(MEMORY_MODELS)
+ECO1_BENCH_TB     = $(ECO1_SRC)/tb/meq_tb_port.sv $(ECO1_SRC)/tb/meq_slice_tb.sv
+
+eco1-bench: $(ECO1_SRC)/patched.stamp
+	mkdir -p $(SIM_DIR)/eco1
+	for run in $(ECO1_BENCH_RUNS); do \
+	  log=$(SIM_DIR)/eco1/patched_$$run.log; \
+	  $(SIM_RUN) $(ECO1_BENCH_FILES) $(ECO1_RTL_FILES) $(ECO1_BENCH_TB) --top meq_slice_tb \
+	    +test=$$run +cases=$(ECO1_SRC)/tests/cases > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  tail -n 1 $$log | grep -q '^BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
+	  echo "patched RTL, $$run: $$(tail -n 1 $$log)"; \
+	  log=$(SIM_DIR)/eco1/base_$$run.log; \
+	  if $(SIM_RUN) $(ECO1_BENCH_FILES) $(RTL_FILES) $(ECO1_BENCH_TB) --top meq_slice_tb \
+	       +test=$$run +cases=$(ECO1_SRC)/tests/cases > $$log 2>&1; then \
+	    echo "base RTL, $$run: the patched bench passed on the base's RTL"; tail -n 5 $$log; exit 1; fi; \
+	  grep -q '^MISMATCH' $$log || { echo "base RTL, $$run: failed without a mismatch"; tail -n 20 $$log; exit 1; }; \
+	  echo "base RTL, $$run: fails as it must, first at: $$(grep -m1 '^MISMATCH' $$log)"; \
+	done
+
+.PHONY: eco1-bench
