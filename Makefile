@@ -266,6 +266,7 @@ FORCE:
 .PHONY: FORCE $(STAGES) $(BACK_END) abstract check-floorplan check-targets flat-timing signoff
 
 # Equivalence of each level's last netlist with its RTL
+include eco1.mk
 include tools/equiv.mk
 
 # Scan shift and reset X simulations
