@@ -191,16 +191,17 @@ FINAL_GDS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 
 # Spare-cell report of each final database: one session a level, then one report of all
 SPARE_LEVELS ?= $(LEVELS)
+SPARES_OUT   ?= $(BUILD)/spares
 spares: $(foreach level,$(SPARE_LEVELS),$(BUILD)/$(level)/6_final.gds)
-	@mkdir -p $(BUILD)/spares
-	rm -f $(BUILD)/spares/spares.rpt $(BUILD)/spares/spares.metrics
+	@mkdir -p $(SPARES_OUT)
+	rm -f $(SPARES_OUT)/spares.rpt $(SPARES_OUT)/spares.metrics
 	for level in $(SPARE_LEVELS); do \
-	  SPARES_LEVEL=$$level SPARES_ODB=$(BUILD)/$$level/6_final.odb SPARES_DIR=$(BUILD)/spares \
-	    $(PNR_RUN) -log $(BUILD)/spares/$$level.log flow/spare_report.tcl > /dev/null || exit 1; \
-	  cat $(BUILD)/spares/$$level.rpt >> $(BUILD)/spares/spares.rpt; \
-	  cat $(BUILD)/spares/$$level.metrics >> $(BUILD)/spares/spares.metrics; \
+	  SPARES_LEVEL=$$level SPARES_ODB=$(BUILD)/$$level/6_final.odb SPARES_DIR=$(SPARES_OUT) \
+	    $(PNR_RUN) -log $(SPARES_OUT)/$$level.log flow/spare_report.tcl > /dev/null || exit 1; \
+	  cat $(SPARES_OUT)/$$level.rpt >> $(SPARES_OUT)/spares.rpt; \
+	  cat $(SPARES_OUT)/$$level.metrics >> $(SPARES_OUT)/spares.metrics; \
 	done
-	grep -v '^ *cluster' $(BUILD)/spares/spares.rpt
+	grep -v '^ *cluster' $(SPARES_OUT)/spares.rpt
 
 .PHONY: spares
 
@@ -217,6 +218,36 @@ check-targets-revb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $
 	mkdir -p $(BUILD)/targets_revb
 	BUILD=$(BUILD) TARGETS_DIR=$(BUILD)/targets_revb TARGETS_REVISION=B \
 	  $(PNR_RUN) -log $(BUILD)/targets_revb/check_targets.log flow/check_targets.tcl > /dev/null
+
+# ECO 1 on the base top and on revision B's
+ECO1_TOP_eco1      = $(BUILD)/meq_slice_eco1/6_final
+ECO1_TOP_revb_eco1 = $(BUILD)/meq_slice_revb_eco1/6_final
+
+check-targets-eco1: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $(ECO1_TOP_eco1).gds $(ECO1_TOP_revb_eco1).gds
+	for set in eco1 revb_eco1; do \
+	  mkdir -p $(BUILD)/targets_$$set; \
+	  BUILD=$(BUILD) TARGETS_DIR=$(BUILD)/targets_$$set TARGETS_REVISION=$$(case $$set in eco1) echo eco1;; *) echo B_eco1;; esac) \
+	    $(PNR_RUN) -log $(BUILD)/targets_$$set/check_targets.log flow/check_targets.tcl > /dev/null || exit 1; \
+	done
+
+flat-timing-eco1: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $(ECO1_TOP_eco1).gds $(ECO1_TOP_revb_eco1).gds
+	for set in eco1 revb_eco1; do \
+	  mkdir -p $(BUILD)/flat_$$set; \
+	  top=$(BUILD)/meq_slice_$$set/6_final; \
+	  sdc=$$(case $$set in eco1) echo constraints/meq_slice.sdc;; *) echo constraints/meq_slice_revb.sdc;; esac); \
+	  for corner in SS FF; do \
+	    CORNER=$$corner OUT_DIR=$(BUILD)/flat_$$set LEVELS_DIR=$(BUILD) TOP_NETLIST=$$top.v TOP_SPEF=$$top.spef \
+	      TOP_SDC=$$sdc $(PNR_RUN) -log $(BUILD)/flat_$$set/flat_$$corner.log flow/flat_timing.tcl > /dev/null || exit 1; \
+	  done; \
+	done
+
+eco1-configs:
+	$(PYTHON_EXE) flow/eco1_configs.py --check
+
+spares-eco1:
+	$(MAKE) spares SPARE_LEVELS="meq_slice_eco1 meq_slice_revb_eco1" SPARES_OUT=$(BUILD)/spares_eco1
+
+.PHONY: check-targets-eco1 flat-timing-eco1 eco1-configs spares-eco1
 
 # Setup and hold through every level at once, from each level's final netlist and parasitics, one corner a
 # session
@@ -247,11 +278,13 @@ flat-timing-revb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $(R
 # target fails if any of them failed. SIGNOFF_FLAGS passes --release for a release.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS  := $(LEVELS) meq_slice_revb
+SIGNOFF_RUNS  := $(LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1
 OWN_CHECKS    := check-targets flat-timing equiv scan-sim xcheck
 REVB_CHECKS   := check-eco check-eco-faults check-frozen-except check-targets-revb flat-timing-revb equiv-meq_slice_revb equiv-revb-base
+ECO1_CHECKS   := eco1-configs eco1-bench spares-eco1 equiv-meq_slice_eco1 equiv-meq_slice_eco1-start \
+                 equiv-meq_slice_revb_eco1 equiv-meq_slice_revb_eco1-start check-targets-eco1 flat-timing-eco1
 
-signoff: final abstract eco
+signoff: final abstract eco eco1
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	for run in $(SIGNOFF_RUNS); do \
@@ -259,7 +292,7 @@ signoff: final abstract eco
 	    > $(BUILD)/signoff/$$run.log 2>&1 || status=1; \
 	  echo "$$run: $$(tail -n 1 $(BUILD)/signoff/$$run.log)"; \
 	done; \
-	$(MAKE) -k $(OWN_CHECKS) $(REVB_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) spares $(REVB_CHECKS) $(ECO1_CHECKS) || status=1; \
 	exit $$status
 
 FORCE:

@@ -17,9 +17,14 @@ set partitions {meq_lane meq_corr}
 # Revision B puts its ECO top in place of the base top and adds its constraints to the budgets held.
 set revision base
 if {[info exists ::env(TARGETS_REVISION)]} { set revision $::env(TARGETS_REVISION) }
-if {$revision ni {base B}} { error "check_targets: TARGETS_REVISION must be base or B, not $revision" }
+if {$revision ni {base B eco1 B_eco1}} {
+    error "check_targets: TARGETS_REVISION must be base, B, eco1 or B_eco1, not $revision"
+}
 set top_odb $build/meq_slice/6_final.odb
 if {$revision eq "B"} { set top_odb $build/meq_slice_revb/6_final.odb }
+# ECO 1 on either revision's top
+if {$revision eq "eco1"} { set top_odb $build/meq_slice_eco1/6_final.odb }
+if {$revision eq "B_eco1"} { set top_odb $build/meq_slice_revb_eco1/6_final.odb }
 
 # ============================================================================
 # Targets
@@ -38,7 +43,7 @@ set target(supply_layers)   {M8 M9}
 
 # Sample input and equalized output delays of each constraints file, max and min, ps
 set budgets [dict create meq_slice {284 0}]
-if {$revision eq "B"} { dict set budgets meq_slice_revb {355 0} }
+if {$revision in {B B_eco1}} { dict set budgets meq_slice_revb {355 0} }
 
 # ============================================================================
 # Verdicts and figures
