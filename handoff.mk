@@ -10,7 +10,7 @@ REVISION_B_DIR ?= $(BUILD)/meq_slice_revb
 
 # Every level of the base and the top of revision B. A subset, such as the base levels alone, gives a partial
 # hand-off whose manifest lists only that subset.
-HANDOFF_SETS ?= $(LEVELS) meq_slice_revb
+HANDOFF_SETS ?= $(LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1
 
 # ============================================================================
 # Sets
@@ -42,13 +42,29 @@ set_sdc_meq_slice_revb      = constraints/meq_slice_revb.sdc constraints/meq_sli
 set_extra_meq_slice_revb    = $(REVISION_B_DIR)/eco_cells.csv
 set_views_meq_slice_revb    = $(HANDOFF_WORK)/meq_slice_revb/meq_slice
 
-HANDOFF_ALL_SETS := $(LEVELS) meq_slice_revb
+# ECO 1 on the base top and on revision B's, each with the record of the spares it used
+define eco1_set
+set_level_$(1)    = meq_slice
+set_revision_$(1) = $(2)
+set_title_$(1)    = meq_slice $(3)
+set_dir_$(1)      = $(BUILD)/$(1)
+set_db_$(1)       = $(BUILD)/$(1)/6_final.odb
+set_final_$(1)    = $$(addprefix $(BUILD)/$(1)/6_final.,gds odb v spef)
+set_sdc_$(1)      = $(4) constraints/meq_slice.sdc
+set_extra_$(1)    = $(BUILD)/$(1)/eco1_spares.csv
+set_views_$(1)    = $(HANDOFF_WORK)/$(1)/meq_slice
+endef
+$(eval $(call eco1_set,meq_slice_eco1,base ECO 1,ECO 1,constraints/meq_slice.sdc))
+$(eval $(call eco1_set,meq_slice_revb_eco1,B ECO 1,revision B ECO 1,constraints/meq_slice_revb.sdc))
+
+HANDOFF_ALL_SETS := $(LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1
 ifneq ($(filter-out $(HANDOFF_ALL_SETS),$(HANDOFF_SETS)),)
 $(error HANDOFF_SETS names unknown sets: $(filter-out $(HANDOFF_ALL_SETS),$(HANDOFF_SETS)))
 endif
 
 # The ECO writes its database, netlist and parasitics with its GDS.
 $(addprefix $(BUILD)/meq_slice_revb/6_final.,odb v spef): $(BUILD)/meq_slice_revb/6_final.gds
+$(foreach set,meq_slice_eco1 meq_slice_revb_eco1,$(eval $(addprefix $(BUILD)/$(set)/6_final.,odb v spef) $(BUILD)/$(set)/eco1_spares.csv: $(BUILD)/$(set)/6_final.gds))
 
 # ============================================================================
 # Pin files
@@ -94,23 +110,28 @@ $(foreach set,$(HANDOFF_ALL_SETS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # the views land here. Revision B's constraints source the base's file, so the port drivers, which name the
 # slow library, cannot be filtered out of them as for the base. The func constraints written above are
 # filtered instead.
-REVISION_B_VIEWS := $(HANDOFF_WORK)/meq_slice_revb
-REVISION_B_SDC   := $(HANDOFF_WORK)/meq_slice_revb_func.sdc
-
-$(REVISION_B_VIEWS)/abstract.stamp: $(REVISION_B_DIR)/6_final.odb $(REVISION_B_SDC) $(BLOCK_FILES_meq_slice) FORCE
-	$(call hash_inputs,$@,$(REVISION_B_DIR)/6_final.odb $(REVISION_B_SDC) flow/abstract.tcl flow/meq_slice.tcl \
+# An ECO top's views: its timing views written from the final database, one corner a session, from its own
+# constraints without the driving cells
+define eco_views
+$(HANDOFF_WORK)/$(1)/abstract.stamp: $(set_dir_$(1))/6_final.odb $(HANDOFF_WORK)/$(1)_func.sdc $(BLOCK_FILES_meq_slice) FORCE
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	$$(call hash_inputs,$$@,$(set_dir_$(1))/6_final.odb $(HANDOFF_WORK)/$(1)_func.sdc flow/abstract.tcl flow/meq_slice.tcl \
 	  $(FLOW_COMMON) $(BLOCK_FILES_meq_slice))
 
-$(REVISION_B_VIEWS)/meq_slice.lef: $(REVISION_B_VIEWS)/abstract.stamp
-	ln -sfn $(abspath $(REVISION_B_DIR))/6_final.odb $(REVISION_B_VIEWS)/6_final.odb
-	grep -v '^set_driving_cell' $(REVISION_B_SDC) > $(REVISION_B_VIEWS)/abstract.sdc
+$(HANDOFF_WORK)/$(1)/meq_slice.lef: $(HANDOFF_WORK)/$(1)/abstract.stamp
+	ln -sfn $(abspath $(set_dir_$(1)))/6_final.odb $(HANDOFF_WORK)/$(1)/6_final.odb
+	grep -v '^set_driving_cell' $(HANDOFF_WORK)/$(1)_func.sdc > $(HANDOFF_WORK)/$(1)/abstract.sdc
 	for corner in SS FF TT; do \
-	  DESIGN=meq_slice BUILD_DIR=$(REVISION_B_VIEWS) BLOCK_VIEWS="$(BLOCK_VIEWS_meq_slice)" CORNER=$$corner \
-	    SDC_FILE=$(REVISION_B_VIEWS)/abstract.sdc \
-	    $(PNR_RUN) -log $(REVISION_B_VIEWS)/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
+	  DESIGN=meq_slice BUILD_DIR=$(HANDOFF_WORK)/$(1) BLOCK_VIEWS="$(BLOCK_VIEWS_meq_slice)" CORNER=$$$$corner \
+	    SDC_FILE=$(HANDOFF_WORK)/$(1)/abstract.sdc \
+	    $$(PNR_RUN) -log $(HANDOFF_WORK)/$(1)/abstract_$$$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
 	done
 
-abstract-meq_slice_revb: $(REVISION_B_VIEWS)/meq_slice.lef
+abstract-$(1): $(HANDOFF_WORK)/$(1)/meq_slice.lef
+.PHONY: abstract-$(1)
+endef
+$(foreach set,meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1,$(eval $(call eco_views,$(set))))
+REVISION_B_VIEWS := $(HANDOFF_WORK)/meq_slice_revb
 
 $(foreach set,$(HANDOFF_ALL_SETS),$(eval $(set_views_$(set))_ss.lib $(set_views_$(set))_tt.lib $(set_views_$(set))_ff.lib: $(set_views_$(set)).lef))
 
@@ -165,4 +186,4 @@ handoff: $(foreach set,$(HANDOFF_SETS),$(call handoff_inputs,$(set)))
 	mv $(HANDOFF_WORK)/manifest.csv $(HANDOFF_DIR)/manifest.csv
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF_DIR)/manifest.csv) - 1)) files in $(HANDOFF_DIR), commit $$(cut -d, -f6 $(HANDOFF_DIR)/manifest.csv | tail -n 1)"
 
-.PHONY: pins handoff abstract-meq_slice_revb
+.PHONY: pins handoff
