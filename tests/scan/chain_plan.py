@@ -7,7 +7,7 @@ import re
 import sys
 
 STITCH = re.compile(r"^scan stitch: chain (\d+), (\d+) flops$")
-SCAN_FLOP = re.compile(r"^\s*SDFHx\d+_ASAP7_75t_[LR]\s")
+SCAN_FLOP = re.compile(r"^\s*SDFHx\d+_ASAP7_75t_[LR]\s+(\S+)")
 
 # Chains that the slice passes through its partitions, by partition and local chain
 SLICE_THROUGH = {"meq_lane": [(lane * 4 + local, local) for lane in range(4) for local in range(4)],
@@ -26,18 +26,28 @@ def stitched(log):
     return chains
 
 
+# Scan flops of a netlist, and among them the spare cells' flops (spare_*), which join no chain until a
+# change brings them into use (Karri-MEQ Specification, section 9.1)
 def scan_flops(netlist):
+    flops = 0
+    spares = 0
     with open(netlist) as text:
-        return sum(1 for line in text if SCAN_FLOP.match(line))
+        for line in text:
+            match = SCAN_FLOP.match(line)
+            if match:
+                flops += 1
+                spares += match.group(1).lstrip("\\").startswith("spare_")
+    return flops, spares
 
 
-# The stitch record must account for every scan flop of the netlist.
+# The stitch record must account for every scan flop of the netlist but the spares.
 def level_plan(level, log, netlist):
     chains = stitched(log)
-    flops = scan_flops(netlist)
-    if sum(chains.values()) != flops:
+    flops, spares = scan_flops(netlist)
+    if sum(chains.values()) != flops - spares:
         sys.exit(f"chain_plan: {level} stitched {sum(chains.values())} flops on its chains, "
-                 f"its netlist holds {flops}")
+                 f"its netlist holds {flops}, {spares} of them spares")
+    print(f"chain_plan: {level} stitched {sum(chains.values())} flops; {spares} spare flops on no chain")
     return chains
 
 
