@@ -560,17 +560,17 @@ foreach k {3 0 2 1} {
     record_spare $gate "write_data\[$bit\] and not reset"
     wire_pin $flop SI $data
 
-    # The true value goes to the read-back gate, repeated past 60 um.
-    lassign [$readback($k) getLocation] bx by
-    set hold_far [carry $hold $fx $fy $bx $by eco1_lms_hold_read_$k]
 
     # Read-back: CTRL reads lms_hold[k] at bit k + 2, which the base left at 0 for address 1
     set old_read [pin_net $read_flop D]
     set read [new_net eco1_read_data_$bit]
     set ao $readback($k)
+    # The true value goes to the gate that reads it, repeated on the way.
     if {[string match OR2* [[$ao getMaster] getName]]} {
         lassign [$ao getLocation] ox oy
         set term_and [take_spare {AO22x1_ASAP7_75t_R AO21x1_ASAP7_75t_R AND2x2_ASAP7_75t_R} $ox $oy]
+        lassign [$term_and getLocation] tx ty
+        set hold_far [carry $hold $fx $fy $tx $ty eco1_lms_hold_read_$k]
         set term [new_net eco1_read_term_$bit]
         if {[string match AND2* [[$term_and getMaster] getName]]} {
             wire_pin $term_and A $address_one_copy
@@ -584,6 +584,8 @@ foreach k {3 0 2 1} {
         wire_pin $ao A $old_read
         wire_pin $ao B $term
     } else {
+        lassign [$ao getLocation] bx by
+        set hold_far [carry $hold $fx $fy $bx $by eco1_lms_hold_read_$k]
         wire_pin $ao A1 $address_one_copy
         wire_pin $ao A2 $hold_far
         wire_or_pins $ao $old_read
