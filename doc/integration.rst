@@ -10,11 +10,12 @@ Karri-MEQ Integration Notes
 ===========
 
 The slice is delivered as a hardened block of 424.71 x 170.10 um, the cell
-``meq_slice``, in two revisions: the base and revision B (section 5). ``make
-handoff`` gathers the files of every level and of revision B into
-``build/handoff/``, each named after its set (``meq_lane``, ``meq_corr``,
-``meq_slice`` and ``meq_slice_revb``), with a manifest. A set holds the files
-listed below.
+``meq_slice``, in two floorplan revisions, the base and revision B (section 5),
+each also in metal revision 1, ECO 1 (section 6). ``make handoff`` gathers the
+files of every level and of each top into ``build/handoff/``, each named after
+its set (``meq_lane``, ``meq_corr``, ``meq_slice``, ``meq_slice_revb``,
+``meq_slice_eco1`` and ``meq_slice_revb_eco1``), with a manifest. A set holds
+the files listed below.
 
 .. table:: Hand-off files of a set
 
@@ -37,7 +38,9 @@ Revision B's set also holds ``meq_slice_revb_eco_cells.csv``, the record of
 every standard cell that the ECO added, resized or moved: level, instance,
 master before and after, place and orientation before and after, and the
 change. ``make handoff`` runs the check of the ECO against its start, which
-writes it, and fails with it.
+writes it, and fails with it. Each ECO 1 set also holds ``SET_eco1_spares.csv``,
+the spare cells that ECO 1 brought into use: instance, cell, function and
+connections.
 
 The memories' cells in the GDS are empty, because the kit ships the memories
 without a layout.
@@ -160,7 +163,22 @@ LEF and Liberty are written by the same abstract script as the base's, from
 revision B's routed layout and constraints. Both revisions use the same
 partitions.
 
-6. Software
+6. Metal revision 1 (ECO 1)
+===========================
+
+ECO 1 changes the metal layers M1 to M7 and vias V1 to V6 of either top and
+nothing else: every cell, the fill, the pins, M8, V7, V8 and M9 stay, and so do
+the partitions. Its pins, LEF outline and budgets equal those of the floorplan
+revision it is made on. CTRL bits 5:2 become ``lms_hold[3:0]``: lane c's pilot
+LMS updates stop while its bit is 1; the bits reset to 0 and read back, and ID
+bits 15:8 read 1. With the bits at 0 the block behaves as the base
+(``runs/eco1.rst``; the change's interface text is in the patch
+``eco/meq_slice_eco1.patch``).
+
+Every level carries spare-cell clusters for later changes of the same kind
+(Karri-MEQ Specification, section 9.1).
+
+7. Software
 ===========
 
 After reset the slice passes samples through zero taps, so it outputs zeros. Load

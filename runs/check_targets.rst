@@ -49,7 +49,8 @@ without a detailed route at any level.
 
 The standard cells exclude taps, fillers and decaps, and the utilization counts
 cells, taps and macros over the core, both as the flow's own metrics count
-them. The tolerance of 4 points is that of the floorplan settings.
+them. The tolerance of 4 points was that of the floorplan settings; from run K5 on the
+check holds the specification's 2 points.
 
 Run K2 is the same check as ``make check-targets`` runs it, at commit
 ``1feeeaf`` on the layouts of run C5. It passed with the figures above, but for
@@ -216,3 +217,12 @@ The slice holds 235,929 placed cells without taps and fill, 251,228 with
 taps, against about 320,000 in the first plan. The difference comes from
 ``N_TAPS`` = 8 (``sizing.rst``). Revision B's top has the same counts as the
 base top: its ECO resized and moved cells but added none.
+
+Run K5 is ``make check-targets``, ``check-targets-revb`` and
+``check-targets-eco1`` on the layouts of run P1 and of the ECOs on it, with
+the utilization tolerance narrowed to 2 points (Karri-MEQ Specification,
+section 6) and the utilization given with and without spare cells. Every
+target passed: lane 63.44% (63.20% without spares), correlator 62.57%
+(62.38%), the plain channels and outline as in K1, the sample and output
+budgets 284 ps in the base and ECO 1 and 355 ps in revision B and its ECO 1,
+and 239,359 placed cells without taps and fill (254,658 with taps).

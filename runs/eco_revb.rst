@@ -284,3 +284,18 @@ Both equivalence proofs of the revision B netlist, against the RTL and against
 the base netlist, ended with exit 0, and flat timing of revision B passed at
 SS and FF (``flat_timing.rst``). Its sign-off runs are in
 ``signoff_levels.rst``.
+
+9. Run E10 on the spare-cell base
+=================================
+
+Run E10 is ``make eco`` at commit 5fc7e41 on the top of run P1, which carries
+the spare-cell clusters and the metal revision's ties; the script is that of
+E9. The router's figures after the ECO: setup WNS +16.4 ps at SS (TNS 0), hold
++18.0 ps at FF, router DRC, antennas and wiring faults 0. Of 15,691 standard
+cells 9 were touched (0.06%, limit 470): 9 resized, 4 of them moved by at most
+0.54 um across and 1.62 um up or down; none added or removed, and no spare
+touched. ``make check-eco`` and ``check-eco-faults`` pass;
+``make frozen-except`` wrote the 4 moved cells into the frozen table, after a
+first sign-off run with the stale list of 29 failed its frozen check alone.
+The routed netlist is proved equal to the RTL and to the base's routed
+netlist (exit 0 both). Sign-off run W6 passes (``signoff_levels.rst``).

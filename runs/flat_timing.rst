@@ -254,3 +254,23 @@ registers: S0 (``u_input.beat_data[187]``) and transmit stage 1 (6.3 to
 7.6 ps), whose port budgets flat timing counts from the mean arrival of all
 registers, 11.6 ps ahead of the top's own mean. The top's sign-off, which
 counts from the top's mean, reads +13.6 ps.
+
+Run X5 is ``make flat-timing``, ``flat-timing-revb`` and ``flat-timing-eco1``
+on the layouts of run P1 (commit bec4c5e, spare cells in every level), of
+revision B's ECO on it and of ECO 1 on both tops (run G15, ``eco1.rst``), at
+four threads. Every target passed at both corners.
+
+.. table:: Flat timing, run X5 (func)
+
+   ==================================== ============ ============ ============ ============
+   Figure                               Base         Rev. B       ECO 1        Rev. B ECO 1
+   ==================================== ============ ============ ============ ============
+   Setup WNS SS / TNS (ps)              +6.5 / 0     +6.5 / 0     +6.5 / 0     +6.5 / 0
+   Hold WNS FF / TNS (ps)               +7.4 / 0     +7.5 / 0     +6.7 / 0     +6.7 / 0
+   Hold WNS SS (ps)                     +33.7        +33.7        +33.7        +33.7
+   ``clk`` port spread, flat SS (ps)    14.2         14.2         14.2         14.1
+   ``rp_clk`` port spread, SS (ps)      1.5          1.5          1.5          1.5
+   ==================================== ============ ============ ============ ============
+
+The setup WNS at SS is inside ``u_lane0`` (+6.5 ps), the lane's own path; the
+lane alone signs off at +9.2 ps.

@@ -71,3 +71,14 @@ catches them. Each run still meets its bars.
    correlator select gate without reset           the select registers are written before
                                                   the first accumulation of any pass
    ============================================= ==========================================
+
+5. ECO 1's draw
+===============
+
+Sign-off run W6 of ``meq_slice_eco1`` drew its mutants over the patched copy of
+the RTL (``build/eco1/src``) and passed the bars. Two fell in the patched logic,
+and the bench caught both: bit 2 of CTRL's value inverted under reset (caught by
+``reset_port``) and ``lms_en`` stuck at 1 in ``{4{lms_en}} & ~lms_hold``
+(caught by ``reset_transfer``). The one survivor, 98, is the lane's input reset
+stuck at 0 in ``u_lane3.u_input`` (the ``reset`` of ``beat_valid``), which
+section 4 lists for the base as well.

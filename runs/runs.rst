@@ -86,6 +86,9 @@ C6    meq_slice route  3.0   0         30.9   0         10.6  0        0    14,8
 C7    meq_lane  route  9.4   0         5.8    0         11.0  0        0    43,675  62.5
 C7    meq_corr  route  19.0  0         16.1   0         10.0  0        0    45,758  62.4
 C7    meq_slice route  11.6  0         51.0   0         18.2  0        0    15,471  80.8
+P1    meq_lane  route  6.4   0         --     --        11.0  0        0    44,402  63.4
+P1    meq_corr  route  16.9  0         --     --        12.8  0        0    46,060  62.6
+P1    meq_slice route  9.4   0         --     --        18.0  0        0    15,691  81.0
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -128,6 +131,11 @@ there, and the transmit bus is open to hold repair after route. The
 partitions' routed databases and DEFs are those of C6, byte for byte; their GDS
 files differ in the header date alone. The top's global route stage leaves 16
 edges one track over the reserve (``signoff/pending``).
+
+Run P1 is the flow at commit bec4c5e: spare-cell clusters in every level and
+the metal revision's tie cells at the top (``spares.rst``). Its rows give the
+flow's own figures after route, cells with the spares; the top's global-route
+stage still leaves the 16 edges of the pending row.
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.

@@ -257,3 +257,32 @@ and hold +10.9, +9.0, +13.6 and +13.6 ps at FF for the lane, the correlator,
 the top and revision B; IR drop 0.31%, 0.85%, 1.26% and 1.26%; DRC 0 on the
 sampled windows; pilot latency 14 and training 562 cycles. The record check
 passed 17 items at each partition and 18 at each top.
+
+7. Whole runs W6 on the spare-cell layouts
+==========================================
+
+Run W6 is ``signoff run signoff/NAME.toml --record -j 8`` on each level, on the
+layouts of run P1 (commit bec4c5e, spare cells in every level), on revision B's
+ECO on P1's top (run E10) and on ECO 1 on both tops (run G15, ``eco1.rst``),
+one run at a time. ``runs/signoff.csv`` holds W6's figures.
+
+=================== ================= ============ =========== ======== ========== ==========
+Run                 Verdict           Setup SS     Hold FF     IR drop  Port skew  Power
+=================== ================= ============ =========== ======== ========== ==========
+meq_lane            PASS, 27 checks   +9.2 ps      +11.1 ps    0.25%    7.0 ps     7.10 mW
+meq_corr            PASS, 28 checks   +10.0 ps     +12.6 ps    0.86%    18.2 ps    20.25 mW
+meq_slice           PASS, 29 checks   +9.4 ps      +17.8 ps    1.29%    9.9 ps     62.48 mW
+meq_slice_revb      PASS, 30 checks   +24.0 ps     +17.8 ps    1.30%    9.9 ps     62.51 mW
+ECO1_ROWS
+=================== ================= ============ =========== ======== ========== ==========
+
+TNS is 0 at every run. Every run gives 4.000 symbols a cycle, a pilot latency of
+14 cycles and 562 cycles from training block to taps, and 100% line and branch
+coverage. Two first tries failed and were mended at their cause: the lane's
+bench did not list the metal revision's module, which the slice's RTL now
+instantiates (bench, coverage, mutants, gatesim, power and ir failed; commit
+933edf8), and revision B's frozen table still named release 1.0's 29 moved
+cells (frozen failed; section 9 of ``eco_revb.rst``). A run of ECO 1 on
+revision B from run G14 failed the slew check at one pin, 323.6 ps against 320
+(``spare_39_ao22x1_1/A2``, a read-back AND 75 um from the inverter that drove
+it without a repeater); run G15 repeats that wire.

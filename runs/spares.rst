@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. spares.rst    Spare cells and the metal revision in the base: run S1
+.. spares.rst    Spare cells and the metal revision in the base: run P1
 .. ----------------------------------------------------------------------------
 
 =======================================
-Spare cells and metal revision, run S1
+Spare cells and metal revision, run P1
 =======================================
 
 1. What changed
@@ -11,7 +11,7 @@ Spare cells and metal revision, run S1
 
 Karri-MEQ Specification, section 9, asks for spare-cell clusters in every level
 and for a metal-programmable revision in ID bits 15:8. Both are in the base from
-run S1 on:
+run P1 on:
 
 - ``rtl/meq_metal_rev.sv``: a kept ``TIEHIx1`` and ``TIELOx1`` for each of the
   eight bits, every bit wired to its low tie. Synthesis and the floorplan hold
@@ -53,10 +53,10 @@ from a cluster). The flow keeps bands and macros free of clusters, counts the
 other free rows, and uses the 13-cell cluster of section 1 (one flop), which
 needs fewer cells for the same reach.
 
-3. Figures of run S1
+3. Figures of run P1
 ====================
 
-Run S1 is ``make final abstract`` at commit ``bec4c5e`` from the base of release
+Run P1 is ``make final abstract`` at commit ``bec4c5e`` from the base of release
 1.0 with the changes above, four threads a level. ``make spares`` and ``make
 check-targets`` read its final databases.
 
@@ -78,7 +78,7 @@ Route hold WNS FF   +11.0 ps     +12.8 ps     +18.0 ps
 Every flow gate of ``flow/check_metrics.py`` passes; the top's global-route
 stage still has the 16 edges of the pending row. The share at the top is 3.4%,
 not about 1%: the reach sets it (section 2). The slice holds 239,359 cells
-without taps and fill and 254,658 with taps (target check, run S1).
+without taps and fill and 254,658 with taps (target check, run P1).
 
 4. Bad inputs
 =============
