@@ -158,8 +158,12 @@ if {[info exists scan(partition_chains)]} {
     dict for {name indexes} $scan(partition_chains) { incr expected [llength $indexes] }
 }
 
+# Spare flops (spare_*) join no chain until a change brings them into use (Karri-MEQ Specification,
+# section 9.1); they are counted apart.
+set spare_flops 0
 set flops [lmap inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops; continue }
     $inst getName
 }]
 set visited {}
@@ -197,7 +201,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict scan_chains [expr {$chains == $expected}] "$chains chains end at their own scan_out, wanted $expected"
-verdict scan_cover  [expr {[llength $visited] == [llength $flops]}] "[llength $visited] of [llength $flops] flops on a chain"
+verdict scan_cover  [expr {[llength $visited] == [llength $flops]}] \
+    "[llength $visited] of [llength $flops] flops on a chain, $spare_flops spare flops apart"
 verdict scan_faults [expr {[llength $faults] == 0}] "[llength $faults] faults: [lrange $faults 0 3]"
 
 # ============================================================================
