@@ -146,7 +146,7 @@ Router DRC, antennas, wiring    0, 0, 0                       0, 0, 0
 Layers changed                  M1 to M7, V1 to V6            M1 to M7, V1 to V6
 Layers kept                     M8, V7, V8, M9, all cells     M8, V7, V8, M9, all cells
 Nets changed on M2              72 (3 neighbours moved)       70 (1 neighbour moved)
-Flat timing                     FLAT_BASE                     FLAT_REVB
+Flat timing, SS setup / FF hold +6.5 / +7.4 ps, TNS 0          +2.7 / +7.6 ps, TNS 0
 =============================== ============================ ============================
 
 A metal-only revision built this way remakes 13 masks: M1 to M7 and V1 to

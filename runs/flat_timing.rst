@@ -222,7 +222,7 @@ The following were not covered:
   port pins, so the ends of chain 23 are outside the rule here.
 
 6. Run X4: the layouts of run C7 and revision B's ECO E9
-=======================================================
+========================================================
 
 Run X4 is ``make flat-timing`` and ``make flat-timing-revb`` on the final
 layouts of run C7 and of the ECO run E9 (``eco_revb.rst``), at four and two
@@ -265,12 +265,16 @@ four threads. Every target passed at both corners.
    ==================================== ============ ============ ============ ============
    Figure                               Base         Rev. B       ECO 1        Rev. B ECO 1
    ==================================== ============ ============ ============ ============
-   Setup WNS SS / TNS (ps)              +6.5 / 0     +6.5 / 0     +6.5 / 0     +6.5 / 0
-   Hold WNS FF / TNS (ps)               +7.4 / 0     +7.5 / 0     +6.7 / 0     +6.7 / 0
+   Setup WNS SS / TNS (ps)              +6.5 / 0     +6.5 / 0     +6.5 / 0     +2.7 / 0
+   Hold WNS FF / TNS (ps)               +7.4 / 0     +7.5 / 0     +7.4 / 0     +7.6 / 0
    Hold WNS SS (ps)                     +33.7        +33.7        +33.7        +33.7
-   ``clk`` port spread, flat SS (ps)    14.2         14.2         14.2         14.1
+   ``clk`` port spread, flat SS (ps)    14.2         14.2         14.1         14.1
    ``rp_clk`` port spread, SS (ps)      1.5          1.5          1.5          1.5
    ==================================== ============ ============ ============ ============
 
-The setup WNS at SS is inside ``u_lane0`` (+6.5 ps), the lane's own path; the
-lane alone signs off at +9.2 ps.
+The setup WNS at SS is inside the lanes (+6.5 ps), the lane's own path; the
+lane alone signs off at +9.2 ps. On ECO 1 of revision B it is ``eq_data[13]``
+(+2.7 ps against its 355 ps budget, counted from the mean arrival of all
+registers): the ECO's reroute moved a neighbouring wire there, and revision B
+alone reads +6.5 ps. The ECO 1 columns are those of run G15; on G14's layouts
+they read +6.5 and +6.5 ps of setup and +6.7 ps of hold.

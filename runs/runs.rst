@@ -134,8 +134,8 @@ edges one track over the reserve (``signoff/pending``).
 
 Run P1 is the flow at commit bec4c5e: spare-cell clusters in every level and
 the metal revision's tie cells at the top (``spares.rst``). Its rows give the
-flow's own figures after route, cells with the spares; the top's global-route
-stage still leaves the 16 edges of the pending row.
+flow's own figures after route, cells with the spares; the global-route
+stages leave 15 edges at the top and 1 in the correlator (``signoff/pending``).
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.

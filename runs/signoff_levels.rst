@@ -273,7 +273,8 @@ meq_lane            PASS, 27 checks   +9.2 ps      +11.1 ps    0.25%    7.0 ps  
 meq_corr            PASS, 28 checks   +10.0 ps     +12.6 ps    0.86%    18.2 ps    20.25 mW
 meq_slice           PASS, 29 checks   +9.4 ps      +17.8 ps    1.29%    9.9 ps     62.48 mW
 meq_slice_revb      PASS, 30 checks   +24.0 ps     +17.8 ps    1.30%    9.9 ps     62.51 mW
-ECO1_ROWS
+meq_slice_eco1      PASS, 30 checks   +9.2 ps      +17.8 ps    1.29%    10.1 ps    62.50 mW
+meq_slice_revb_eco1 PASS, 30 checks   +22.8 ps     +17.8 ps    1.29%    10.1 ps    62.53 mW
 =================== ================= ============ =========== ======== ========== ==========
 
 TNS is 0 at every run. Every run gives 4.000 symbols a cycle, a pilot latency of

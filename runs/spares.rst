@@ -75,8 +75,13 @@ Route setup WNS SS  +6.4 ps      +16.9 ps     +9.4 ps
 Route hold WNS FF   +11.0 ps     +12.8 ps     +18.0 ps
 =================== ============ ============ =============
 
-Every flow gate of ``flow/check_metrics.py`` passes; the top's global-route
-stage still has the 16 edges of the pending row. The share at the top is 3.4%,
+Every flow gate of ``flow/check_metrics.py`` passes but two open rows: the
+top's global-route stage has 15 edges over the reserve (16 in C7), and the
+correlator's one (usage 16 of 18), both with none in the route stage and clean
+detailed routing (``signoff/pending``). The correlator's edge was first seen in
+the clean run of the test command: the work folder's global-route report of
+the correlator dated from before the spares, since ``make final`` does not pass
+through that reporting stage. The share at the top is 3.4%,
 not about 1%: the reach sets it (section 2). The slice holds 239,359 cells
 without taps and fill and 254,658 with taps (target check, run P1).
 
