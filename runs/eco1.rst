@@ -152,8 +152,8 @@ Flat timing, SS setup / FF hold +6.5 / +7.4 ps, TNS 0          +2.7 / +7.6 ps, T
 A metal-only revision built this way remakes 13 masks: M1 to M7 and V1 to
 V6. The spares used are listed with their functions and connections in
 ``build/meq_slice_eco1/eco1_spares.csv`` (handed off as
-``meq_slice_eco1_eco1_spares.csv``): eight for the address decode and the
-three buffers of shared signals, four flops, four inverters, four written-value
+``meq_slice_eco1_eco1_spares.csv``): eight for the address decode, two
+buffers of shared signals, four flops, four inverters, four written-value
 gates, four read-back gates (one with its AND), four lane gates and three
 repeaters.
 
