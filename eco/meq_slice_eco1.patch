@@ -18,7 +18,7 @@ diff -ruN base/doc/interface.rst work/doc/interface.rst
     0x002   EQ_CFG     3:0    6         out_shift
                        8:4    see 4.2   lag_offset, signed
                        15:12  8         mf_shift
-@@ -144,6 +145,14 @@
+@@ -144,6 +145,15 @@
  both polarities, so that a change to the metal layers alone can set any value; the
  base layers read 0, and each metal-only revision states its value.
  
@@ -26,19 +26,25 @@ diff -ruN base/doc/interface.rst work/doc/interface.rst
 +``lms_hold[c]`` as its LMS enable: with its bit at 1, a lane's pilot updates are
 +not written and its taps hold their values, while the other lanes keep tracking,
 +so that one output component can be measured with its taps held. The hold stops
-+only the pilot LMS updates: a training commit still loads a held lane's taps. The
-+bits read back as written and reset to 0. With all four at 0, the slice behaves
-+as in the base layers.
++only the pilot LMS updates: a training commit still loads a held lane's taps, and
++the lane then keeps the loaded taps. The bits read back as written. A core reset
++sets them to 0, and a register port reset leaves them and the held lanes as they
++are (section 5.3). With all four at 0, the slice behaves as in the base layers.
 +
  The four counters saturate at 0xFFFF. A write of any value to a counter sets it to
  0. An event in the same cycle as that write is counted after it, so the counter
  then reads 1.
-@@ -164,7 +173,7 @@
+@@ -164,7 +174,12 @@
  cycles of the register write. Outputs, pilots and correlations of a frame that is
  in flight during a change of EQ_CFG are not specified. ``train_en`` is read at each
  frame marker, so a block whose marker was taken with ``train_en`` at 1 completes and
 -is committed. ``lms_en`` is read when a pilot's update is written.
 +is committed. ``lms_en`` and ``lms_hold`` are read when a pilot's update is written.
++
++In metal revision 1, CTRL may also be written within a frame when the write
++changes only ``lms_hold``. Each update of a lane is then applied or dropped as a
++whole, by the bits in force when it is written; which update is the first to
++follow the write depends on its timing, and is free.
  
  A MU write may arrive at any time. Each update uses either the old or the new step
  size of its lane as a whole; which one depends on the timing of the write, and is
@@ -54,19 +60,21 @@ diff -ruN base/doc/specification.rst work/doc/specification.rst
  and updates every accumulator by
  
  .. code-block:: text
-@@ -137,6 +137,11 @@
+@@ -137,6 +137,13 @@
  in the taps before the product stage of the next pilot, so the loop is never a
  delayed LMS. After a core reset every accumulator is zero.
  
 +In metal revision 1, LMS is enabled for lane c when ``lms_en`` is 1 and
 +``lms_hold[c]`` is 0 (CTRL, Karri-MEQ Interface section 4.1). A held lane keeps
 +its taps while the other lanes update, so that one output component can be
-+measured with its taps held; a training commit still loads them.
++measured with its taps held; a training commit still loads them, and the lane
++keeps the loaded taps. The bits may change within a frame (Karri-MEQ Interface,
++section 4.3).
 +
  2.6 Training capture and correlation
  ------------------------------------
  
-@@ -661,7 +666,8 @@
+@@ -661,7 +668,8 @@
  ID bits 15:8 are the metal revision (Karri-MEQ Interface, section 4.1). Each bit
  is driven by a kept ``TIELOx1`` and has a kept ``TIEHIx1`` beside it, both held
  from optimization with their nets. The base layers wire every bit to its low tie
@@ -477,6 +485,7 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
      pending_start = 32'hFFFF_FFFF;
      done = 1;
    end
+diff -ruN base/tests/cases/gen_cases.py work/tests/cases/gen_cases.py
 --- base/tests/cases/gen_cases.py
 +++ work/tests/cases/gen_cases.py
 @@ -52,6 +52,9 @@
@@ -489,15 +498,18 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
  
  def eq_cfg_word(out_shift, delay, mf_shift, amplitude, n_taps=N):
      lag = mm.lag_of(n_taps, delay)
-@@ -148,6 +151,7 @@
+@@ -148,6 +151,10 @@
          self.frame_signs = []
          self.sequence = [None] * 256
          self.counts = []
 +        self.hold_steps = []
++        self.mid_frame = []
++        self.held_commits = []
++        self.port_holds = []
          self.zero = np.zeros((4, 8), dtype=np.int64)
  
      @property
-@@ -223,6 +227,10 @@
+@@ -223,6 +230,10 @@
          """A bound read whose model value must equal a count worked out by hand."""
          self.counts.append((self.read(addr), value))
  
@@ -508,7 +520,7 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
      def load_sequence(self, words):
          for b, word in enumerate(words):
              self.write(0x100 + b, word)
-@@ -262,6 +270,7 @@
+@@ -262,6 +273,7 @@
              elif op['kind'] == OP_READ and op['bound'] and op['allowed'] is None:
                  accesses.append((op['landing'], 'r', op['addr'], 0, index))
  
@@ -516,7 +528,7 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
          self.model = self.simulate(accesses)
          if alt_mu is not None:
              alt_accesses = [a if a[4] != alt_mu['op'] else (alt_mu['landing'],) + a[1:] for a in accesses]
-@@ -499,8 +508,10 @@
+@@ -499,8 +511,10 @@
      case = Case('registers', 12)
      case.start()
  
@@ -529,7 +541,7 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
          case.read(addr)
      case.sync()
  
-@@ -528,6 +539,14 @@
+@@ -528,6 +542,14 @@
      case.read(mm.ADDR_MU)
      case.sync()
  
@@ -544,7 +556,7 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
      # unmapped addresses read 0 and ignore writes
      for addr in (0x008, 0x011, 0x0FF, 0x280, 0x2FF, 0x300, 0x3FF):
          case.write(addr, 0xFFFFFFFF)
-@@ -627,10 +646,41 @@
+@@ -627,10 +649,76 @@
          case.sync()
          case.read_taps(lanes=[group, 3 - group], indices=range(0, 4 * N, 2))
          case.sync()
@@ -568,6 +580,33 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
 +            held = (hold >> lane) & 1
 +            case.read_taps(lanes=[lane], indices=range(4 * N) if held else hold_stride(lane))
 +        case.sync()
++
++    # lms_hold written twice within one frame while beats flow, each write setting some lanes
++    # and clearing others. The beats between the strobe of a segment's last pilot and the next
++    # pilot are spread out, so that no update is written while a write may land.
++    ctrl = 2 | (MID_FRAME_HOLDS[0] << 2)
++    case.write(mm.ADDR_CTRL, ctrl)
++    case.read_expect(mm.ADDR_CTRL, ctrl)
++    case.sync()
++    channel.set_angle(1.2)
++    strobes = [256 + 8 * (MID_FRAME_PILOTS * segment - 1) + 1 for segment in range(1, len(MID_FRAME_HOLDS))]
++    spread = {b: MID_FRAME_GAP for strobe in strobes for b in range(strobe + 1, strobe + 7)}
++    symbols = frame_symbols(case.rng, MID_FRAME_BEATS, mm.sequence_symbols(sequence))
++    first = case.beats(channel.samples(symbols), markers=(0,), gaps=spread)
++    previous = MID_FRAME_HOLDS[0]
++    for strobe, hold in zip(strobes, MID_FRAME_HOLDS[1:]):
++        start = first[strobe] + 12
++        op = case.write(mm.ADDR_CTRL, 2 | (hold << 2), start=start, end=start + ACCESS_CYCLES)
++        case.mid_frame.append({'hold': hold, 'previous': previous, 'op': op, 'next_pilot': first[strobe + 7]})
++        previous = hold
++    case.idle(20)
++    last = case.sync()
++    ends = [step['op']['start'] for step in case.mid_frame[1:]] + [last]
++    for step, end in zip(case.mid_frame, ends):
++        step['last'] = end
++    case.read_expect(mm.ADDR_CTRL, 2 | (MID_FRAME_HOLDS[-1] << 2))
++    case.read_taps()
++    case.sync()
      case.flags |= FLAG_ERRORS
      return case.finish()
  
@@ -576,6 +615,14 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
 +# beats without pilots, 16 pilots, and 4 beats so that the frame does not end on a pilot
 +HOLD_STEPS = (0b0001, 0b0010, 0b0100, 0b1000, 0b1001)
 +HOLD_FRAME = 256 + 8 * 16 + 4
++
++# Held lanes of the frame whose holds change within it, at its start and after each write.
++# The run's delay of 5 puts each strobe on the beat after its pilot. The gap of 32 idle
++# cycles before six beats leaves about 200 cycles between the strobes around a write.
++MID_FRAME_HOLDS  = (0b0100, 0b1001, 0b0010)
++MID_FRAME_PILOTS = 16
++MID_FRAME_BEATS  = 256 + 8 * MID_FRAME_PILOTS * len(MID_FRAME_HOLDS) + 4
++MID_FRAME_GAP    = 32
 +
 +
 +def hold_stride(lane):
@@ -586,7 +633,42 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
  def case_commit_phase():
      case = Case('commit_phase', 14)
      delay = 2
-@@ -796,12 +846,15 @@
+@@ -651,9 +739,34 @@
+         case.sync()
+         case.read_taps(indices=range(phase % 4, 4 * N, 7))
+         case.sync()
++
++    # training commits with lanes held, the last with all four: the commit loads a held lane's
++    # taps, which then stay to the end of the frame while the other lanes track on from theirs
++    for step, hold in enumerate(COMMIT_HOLDS):
++        ctrl = 3 | (hold << 2)
++        case.write(mm.ADDR_CTRL, ctrl)
++        case.read_expect(mm.ADDR_CTRL, ctrl)
++        case.sync()
++        channel.set_angle(1.25 + 0.3 * step)
++        first = case.now
++        symbols = frame_symbols(case.rng, COMMIT_HOLD_FRAME, seq_symbols)
++        case.beats(channel.samples(symbols), markers=(0,))
++        case.idle(20)
++        last = case.sync()
++        case.held_commits.append({'hold': hold, 'first': first, 'last': last})
++        for lane in range(4):
++            held = (hold >> lane) & 1
++            case.read_taps(lanes=[lane], indices=range(4 * N) if held else hold_stride(lane))
++        case.sync()
+     return case.finish()
+ 
+ 
++# Held lanes per commit step of the commit_phase run. A frame of 700 beats leaves about
++# 17 pilots after its commit.
++COMMIT_HOLDS      = (0b0101, 0b1010, 0b1111)
++COMMIT_HOLD_FRAME = 700
++
++
+ def case_markers():
+     case = Case('markers', 15)
+     sequence = [int(w) for w in case.rng.integers(0, 1 << 32, 256, dtype=np.uint64)]
+@@ -796,12 +909,15 @@
      signal_frames(case, channel, [120], sequence)
      release = case.reset(17)
      case.idle(5)
@@ -604,25 +686,80 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
          case.read(addr)
      case.read(0x100 + 7)
      case.read(0x100 + 200)
-@@ -1098,6 +1151,7 @@
+@@ -845,9 +961,38 @@
+         case.read(addr)
+     case.read_taps()
+     case.sync()
++
++    # register port resets with lanes held, one in quiet time and two during the pilots of the
++    # next frame: CTRL keeps its hold bits, the held lanes keep their taps, the others track
++    ctrl = 2 | (PORT_RESET_HOLD << 2)
++    op = case.write(mm.ADDR_CTRL, ctrl)
++    case.read_expect(mm.ADDR_CTRL, ctrl)
++    case.sync()
++    case.op(OP_RP_RESET, model=False)
++    case.read_expect(mm.ADDR_CTRL, ctrl)
++    case.sync()
++    channel.set_angle(0.9)
++    first = case.now
++    starts, _ = signal_frames(case, channel, [PORT_RESET_FRAME], sequence)
++    for at in (starts[0] + 300, starts[0] + 460):
++        case.op(OP_RP_RESET, start=at, end=at + ACCESS_CYCLES, model=False)
++    case.idle(20)
++    last = case.sync()
++    case.port_holds.append({'hold': PORT_RESET_HOLD, 'op': op, 'first': first, 'last': last})
++    case.read_expect(mm.ADDR_CTRL, ctrl)
++    for lane in range(4):
++        held = (PORT_RESET_HOLD >> lane) & 1
++        case.read_taps(lanes=[lane], indices=range(4 * N) if held else hold_stride(lane))
++    case.sync()
+     return case.finish()
+ 
+ 
++# Held lanes across the register port resets of the reset_port run, and the frame they
++# span: 256 training beats and 40 pilots, with training off
++PORT_RESET_HOLD  = 0b0110
++PORT_RESET_FRAME = 256 + 8 * 40 + 4
++
++
+ def case_reset_transfer():
+     case = Case('reset_transfer', 19)
+     case.start()
+@@ -1098,15 +1243,22 @@
              for c in range(4):
                  value = mm.signed(data >> (32 * c + 8 * slot), 8)
                  assert (value < 0) == bool((signs >> c) & 1), (out_cycle, c, value)
-+        check_hold_steps(case)
++        assert len(case.hold_steps) == len(HOLD_STEPS)
++        check_hold_steps(case, case.hold_steps)
++        check_mid_frame(case)
      if name == 'commit_phase':
          phases = set()
-         for commit in model.commits:
-@@ -1115,5 +1169,38 @@
+-        for commit in model.commits:
++        for commit in model.commits[:8]:
+             cancelled = [p for p in model.pilots if p['cancelled'] == commit['edge']]
+             strobes = [p['strobe_cycle'] for p in model.pilots
+                        if commit['edge'] - 8 <= p.get('strobe_cycle', -99) < commit['edge']]
+             phases.add(tuple(commit['edge'] - s for s in strobes))
+             assert len(cancelled) <= 1
+-        assert len(model.commits) == 8 and len(phases) == 8, phases
++        assert len(model.commits) == 8 + len(COMMIT_HOLDS) and len(phases) == 8, phases
++        check_held_commits(case)
++    if name == 'reset_port':
++        assert len(case.port_holds) == 1
++        check_hold_steps(case, case.port_holds)
+     if name == 'markers':
+         assert len(model.drops) >= 2, model.drops
+     if name == 'seq_wait':
+@@ -1115,5 +1267,110 @@
          assert len(model.passes) == 256 and len(model.commits) == 256, (len(model.passes), len(model.commits))
  
  
-+def check_hold_steps(case):
++def check_hold_steps(case, steps):
 +    """Each hold step: the held lanes keep their taps, the others move in the taps read back,
 +    and a slice that ignored that step's lms_hold would differ in the held lanes' tap reads
 +    and output components."""
 +    model = case.model
-+    assert len(case.hold_steps) == len(HOLD_STEPS)
-+    for step in case.hold_steps:
++    for step in steps:
 +        hold, first, last = step['hold'], step['first'], step['last']
 +        before = model.state_at(model.tap_history, first)
 +        after = model.state_at(model.tap_history, last)
@@ -636,9 +773,7 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
 +            if (hold >> lane) & 1:
 +                assert np.array_equal(before[lane], after[lane]), (hold, lane)
 +                reads = int(np.sum((after[lane] >> 8) != (free_after[lane] >> 8)))
-+                outputs = sum(1 for c in range(first, last + 1)
-+                              if (model.eq_data[c] >> (32 * lane)) & 0xFFFFFFFF
-+                              != (free.eq_data[c] >> (32 * lane)) & 0xFFFFFFFF)
++                outputs = component_differences(model, free, lane, first, last)
 +                assert reads > 0 and outputs > 0, (hold, lane, reads, outputs)
 +                summary.append(f'lane {lane} held: {reads} taps, {outputs} outputs differ if not held')
 +            else:
@@ -647,6 +782,81 @@ diff -ruN base/tb/meq_tb_port.sv work/tb/meq_tb_port.sv
 +                assert count > 0, (hold, lane)
 +                summary.append(f'lane {lane} {count} taps read moved')
 +        print(f'  hold {hold:04b}, cycles {first} to {last}: ' + ', '.join(summary))
++
++
++def component_differences(model, other, lane, first, last):
++    """Output cycles from first to last whose component of the lane differs between two models."""
++    return sum(1 for c in range(first, last + 1)
++               if (model.eq_data[c] >> (32 * lane)) & 0xFFFFFFFF != (other.eq_data[c] >> (32 * lane)) & 0xFFFFFFFF)
++
++
++def check_mid_frame(case):
++    """Each write within the frame lands where no update is written. From it to the next write
++    the lanes it holds keep their taps and the others move, and a slice that missed it would
++    differ in the taps and output components of every lane whose bit it changed."""
++    model = case.model
++    assert len(case.mid_frame) == len(MID_FRAME_HOLDS) - 1
++    for step in case.mid_frame:
++        op, hold, previous = step['op'], step['hold'], step['previous']
++        written = [edge for edge, _ in model.tap_history if op['start'] - 1 <= edge <= op['end'] + 8]
++        assert not written and step['next_pilot'] > op['end'] + 8, (op['start'], op['end'], written)
++        first, last = op['end'], step['last']
++        before = model.state_at(model.tap_history, first)
++        after = model.state_at(model.tap_history, last)
++        index = case.ops.index(op)
++        missed = case.simulate([a for a in case.accesses if a[4] != index])
++        missed_after = missed.state_at(missed.tap_history, last)
++        summary = []
++        for lane in range(4):
++            held = (hold >> lane) & 1
++            if held:
++                assert np.array_equal(before[lane], after[lane]), (hold, lane)
++            else:
++                assert not np.array_equal(before[lane] >> 8, after[lane] >> 8), (hold, lane)
++            if ((hold ^ previous) >> lane) & 1:
++                reads = int(np.sum((after[lane] >> 8) != (missed_after[lane] >> 8)))
++                outputs = component_differences(model, missed, lane, first, last + 10)
++                assert reads > 0 and outputs > 0, (hold, lane, reads, outputs)
++                change = 'set' if held else 'cleared'
++                summary.append(f'lane {lane} {change}: {reads} taps, {outputs} outputs differ if missed')
++        print(f'  hold {previous:04b} to {hold:04b} within the frame, write at cycles {op["start"]} to '
++              f'{op["end"]}: ' + ', '.join(summary))
++
++
++def check_held_commits(case):
++    """Each commit step: the frame's one commit loads every lane, a held lane keeps the loaded
++    taps to the end of the frame, and a slice that skipped the commit in the held lanes would
++    differ in their tap reads and output components. The other lanes move after the commit."""
++    model = case.model
++    assert len(case.held_commits) == len(COMMIT_HOLDS)
++    for step in case.held_commits:
++        hold, first, last = step['hold'], step['first'], step['last']
++        commits = [c for c in model.commits if first <= c['edge'] <= last]
++        assert len(commits) == 1, (hold, len(commits))
++        commit = commits[0]
++        loaded = commit['taps'] << 8
++        kept = commit['acc_before']
++        after = model.state_at(model.tap_history, last)
++        beats = [b for c, b in model.beats_by_cycle.items() if commit['edge'] < c <= last and b.y is not None]
++        out_shift = model.state_at(model.reg_history, commit['edge'])[mm.ADDR_EQ_CFG] & 0xF
++        summary = []
++        for lane in range(4):
++            if (hold >> lane) & 1:
++                assert np.array_equal(after[lane], loaded[lane]), (hold, lane)
++                reads = int(np.sum((loaded[lane] >> 8) != (kept[lane] >> 8)))
++                outputs = sum(1 for b in beats
++                              if not np.array_equal(b.y[lane], mm.equalize(kept, b.windows, out_shift)[lane]))
++                assert reads > 0 and outputs > 0, (hold, lane, reads, outputs)
++                summary.append(f'lane {lane} held: {reads} taps, {outputs} beats differ without the commit')
++            else:
++                count = int(np.sum((after[lane] >> 8) != (loaded[lane] >> 8)))
++                assert count > 0, (hold, lane)
++                summary.append(f'lane {lane} {count} taps moved after the commit')
++        applied = sum(1 for p in model.pilots if p.get('applied') and first <= p['write_edge'] <= last)
++        if hold == 0b1111:
++            assert applied == 0, applied
++        print(f'  hold {hold:04b}, commit at cycle {commit["edge"]}, {applied} updates applied: '
++              + ', '.join(summary))
 +
 +
  if __name__ == '__main__':

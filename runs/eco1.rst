@@ -24,6 +24,9 @@ base's sources do not change.
 2. The bench
 ============
 
+2.1 Checks
+----------
+
 The bench's checks of the change were written from the patched interface and
 specification, folded into existing runs (the bench may hold twelve runs):
 
@@ -33,30 +36,136 @@ specification, folded into existing runs (the bench may hold twelve runs):
 - offsets: five steps, one frame each, holding lane 0, 1, 2, 3 and then lanes 0
   and 3, while the channel turns each step; each step reads CTRL back, all 32
   taps of each held lane (which must not move) and every third tap of the
-  others (which must), and the outputs are checked every cycle.
+  others (which must), and the outputs are checked every cycle. Then one frame
+  of 48 pilots that starts with lane 2 held, in which CTRL is written twice
+  while beats flow, to hold lanes 0 and 3 and then lane 1, so that every lane's
+  bit is set or cleared within the frame. The beats around each write are
+  spread out so that no update is written while the write may land. All taps
+  are read back after the frame.
+- commit_phase: three frames with training and LMS on, holding lanes 0 and 2,
+  then 1 and 3, then all four. Each frame's commit loads every lane; the held
+  lanes keep the loaded taps to the end of the frame (all 32 read back), the
+  others track on from theirs (every third tap read back), and with all four
+  held no update is applied.
 - reset_core: CTRL written 0x3D before a core reset reads 0 after it.
+- reset_port: CTRL written 0x1A (LMS on, lanes 1 and 2 held), a register port
+  reset in quiet time, then two more during the pilots of a frame of 40
+  pilots. CTRL still reads 0x1A after the first and after the frame, lanes 1
+  and 2 keep their taps and lanes 0 and 3 track.
 
-The model gained the hold and the revision, and its own test the CTRL truth
-table and held-lane cases (``model/test_meq_model.py`` in the patch).
+The vector generator checks each new case on the model before it writes the
+vectors: the held lanes' taps stay and the others move, and a slice without
+the behaviour (the write within the frame left out, the commit skipped in the
+held lanes, the hold bits masked) would differ in both the tap reads and the
+output components of the lanes concerned, by 126 to 326 outputs per lane.
 
-``make eco1-bench`` runs the three changed runs on the patched RTL, where each
+The patched interface now says what it had left open: CTRL may be written
+within a frame when only ``lms_hold`` changes, and each update of a lane is
+then applied or dropped as a whole by the bits in force when it is written. It
+also says that a register port reset leaves the hold bits and the held lanes as
+they are, which its section on that reset already implied, and the patched
+specification that a held lane keeps the taps a commit loads. The model gained
+the hold and the revision, and its own test the CTRL truth table and held-lane
+cases (``model/test_meq_model.py`` in the patch).
+
+2.2 Patched and base RTL
+------------------------
+
+``make eco1-bench`` runs the five changed runs on the patched RTL, where each
 passes, and on the base's RTL, where each must fail. On the base RTL they fail
 first at::
 
-    registers   MISMATCH port op 0 (kind 2 addr 000) at cycle 33: read 4d510008, allowed 4d510108
-    offsets     MISMATCH port op 71 (kind 2 addr 001) at cycle 3912: read 00000002, allowed 00000006
-    reset_core  MISMATCH port op 262 (kind 2 addr 000) at cycle 1278: read 4d510008, allowed 4d510108
+    registers     MISMATCH port op 0 (kind 2 addr 000) at cycle 33: read 4d510008, allowed 4d510108
+    offsets       MISMATCH port op 71 (kind 2 addr 001) at cycle 3912: read 00000002, allowed 00000006
+    commit_phase  MISMATCH port op 420 (kind 2 addr 001) at cycle 5055: read 00000003, allowed 00000017
+    reset_core    MISMATCH port op 262 (kind 2 addr 000) at cycle 1278: read 4d510008, allowed 4d510108
+    reset_port    MISMATCH port op 262 (kind 2 addr 000) at cycle 957: read 4d510008, allowed 4d510108
 
 In offsets each lane's first tap mismatch falls inside its own hold step (lane
-0 at op 72, 1 at op 149, 2 at op 226, 3 at op 303). All twelve runs pass on the
-patched RTL in the simulator and in Verilator; the Verilator runs together
-took 13.5 s against 15.3 s before the change. The ECO's routed netlist ran the
-three runs at gate level with the kit's cell models: BENCH PASS each.
+0 at op 72, 1 at op 149, 2 at op 226, 3 at op 303). In reset_port the first
+mismatch of the new case is the CTRL read after the quiet-time reset, op 438
+at cycle 1908 (read 00000002, allowed 0000001a). The bench reports 20
+mismatches of each kind, so later ones show only in its per-lane and
+per-component counts. The five runs took 4.1 s on both RTLs together.
 
-Not tested: a training commit while a lane is held (the specification says it
-loads the taps; the model does so, the bench does not exercise it), a change of
-``lms_hold`` in the middle of a frame, all four lanes held during traffic, and
-a register-port reset with the hold bits set.
+All twelve runs pass on the patched RTL in the simulator with the vectors of
+this record. Before the new cases they also passed in Verilator, where they
+took 13.5 s against 15.3 s before the change; Verilator was not run again.
+
+2.3 Mutants
+-----------
+
+``make eco1-bench-mutants`` copies the patched RTL once for each mutant in
+``eco/eco1_mutants``, applies the mutant and runs the five runs on it. The run
+named for the mutant must fail with a mismatch, the other runs may pass or fail
+with one, and the unbroken copy must pass all five; a run that ends with
+neither its pass line nor a mismatch fails the target.
+
+.. table:: Mutants of the patched RTL
+
+   ================= ============================================= ============
+   Mutant            Behaviour broken                              Run
+   ================= ============================================= ============
+   commit_skips_held a held lane ignores a training commit         commit_phase
+   hold_at_marker    a lane takes ``lms_hold`` only at a marker    offsets
+   hold_port_reset   a register port reset clears ``lms_hold``     reset_port
+   ================= ============================================= ============
+
+Each mutant fails its own run and passes the other four. The first
+mismatches are::
+
+    commit_skips_held  MISMATCH cycle 5618: eq_valid 1 eq_frame 0 eq_data dedfe911d8f107f705edd9e5ee0fe7f3, expected 1 0 dedfe911deed0af705edd9e5e80decef
+    hold_at_marker     MISMATCH cycle 6573: eq_valid 1 eq_frame 0 eq_data 04f5f844c19af04fb1255445d6ee5337, expected 1 0 02f4f845c29bef4fb1255445d6ed5337
+    hold_port_reset    MISMATCH port op 440 (kind 2 addr 001) at cycle 1910: read 00000002, allowed 0000001a
+
+With commit_skips_held, lanes 0 and 2 first differ 6 cycles after the commit
+of the frame that holds them (cycle 5612), and lanes 1 and 3 after the next
+frame's commit. With hold_at_marker, lanes 0, 2 and 3 first differ after the
+first write within the frame (its window is cycles 6372 to 6522), and lane 1
+at cycle 6893, after the second. With hold_port_reset, the CTRL read after the
+quiet-time register port reset fails first; lanes 1 and 2 then differ in 23
+tap reads each and in their outputs from cycle 2181. The target took 7.3 s. It
+failed as it must with the reset mutant paired with registers, which passes on
+it, and with a mutant that does not compile.
+
+2.4 Gate level
+--------------
+
+``make eco1-bench-gates`` runs the five runs on the routed netlists of both ECO
+tops, each linked with the routed lane and correlator netlists, on the kit's
+cell models without timing (``ECO1_NETLIST_DIR`` names the build that holds
+the netlists). A run that does not start or ends without its pass line fails
+the target. Times are wall-clock with 4 threads and include the build.
+
+.. table:: Gate-level runs of the ECO 1 bench
+
+   ============ ============================= ===================================
+   Run          meq_slice_eco1                meq_slice_revb_eco1
+   ============ ============================= ===================================
+   registers    BENCH PASS, 4.0 s             BENCH PASS, 2.5 s
+   offsets      BENCH PASS, 2.7 s             BENCH PASS, 2.9 s
+   commit_phase BENCH PASS, 5.2 s             BENCH PASS, 4.3 s
+   reset_core   BENCH PASS, 2.7 s             BENCH PASS, 4.1 s
+   reset_port   BENCH PASS, 4.2 s             BENCH PASS, 3.2 s
+   ============ ============================= ===================================
+
+The target took 35.8 s, and 35.2 s and 49.5 s in two earlier runs. With the base top's
+netlist in place of the ECO's it failed commit_phase, and with a folder without
+netlists it stopped at the first missing one.
+
+2.5 Not tested
+--------------
+
+- A hold write that lands while updates are written back to back: which update
+  first follows it is free, and the bench places its writes between updates.
+- A write within a frame that changes ``train_en`` or ``lms_en`` as well, which
+  the interface does not allow.
+- A register port reset in the middle of a CTRL write that changes the hold
+  bits (reset_transfer does this for MU only).
+- A core reset while lanes are held with LMS on, and the lanes tracking again
+  after it.
+- The netlists with timing: the gate-level runs are zero-delay, and the mutants
+  are of the RTL only.
 
 3. The flow
 ===========
