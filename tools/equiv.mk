@@ -12,6 +12,7 @@ equiv_macro_libs = $(MEMORY_LIBS) $(foreach view,$(BLOCK_VIEWS_$(1)),$(view)_ss.
 EQUIV_STAGE_meq_lane  = 6_final
 EQUIV_STAGE_meq_corr  = 6_final
 EQUIV_STAGE_meq_slice = 6_final
+$(foreach level,$(ALL_LEVELS),$(eval EQUIV_STAGE_$(level) = 6_final))
 
 # ============================================================================
 # One level
@@ -23,16 +24,17 @@ EQUIV_STAGE_meq_slice = 6_final
 equiv-%: $(BUILD)/%/$$(EQUIV_STAGE_$$*).odb
 	rm -rf $(EQUIV_DIR)/$*/in $(EQUIV_DIR)/$*/synth
 	mkdir -p $(EQUIV_DIR)/$*/in $(EQUIV_DIR)/$*/synth
-	DESIGN=$* OUT_DIR=$(EQUIV_DIR)/$*/synth THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
-	  LIB_FILES="$(SS_LIBS)" MACRO_LIBS="$(call equiv_macro_libs,$*)" \
-	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SDC_FILE=constraints/$*.sdc STAGES_DIR=$(EQUIV_DIR)/$*/in/stages \
+	DESIGN=$(call design_of,$*) MEQ_GRADE=$(call grade_of,$*) OUT_DIR=$(EQUIV_DIR)/$*/synth THREADS=$(THREADS) \
+	  RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SS_LIBS)" MACRO_LIBS="$(call equiv_macro_libs,$*)" \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SDC_FILE=constraints/$(call design_of,$*).sdc \
+	  STAGES_DIR=$(EQUIV_DIR)/$*/in/stages \
 	  $(SYNTH_RUN) > $(EQUIV_DIR)/$*/synth/synth.log 2>&1
 	cmp $(EQUIV_DIR)/$*/synth/1_synth.v $(BUILD)/$*/1_synth.v
 	$(call PNR_ENV,$*) STAGE=$(EQUIV_STAGE_$*) NETLIST_FILE=$(EQUIV_DIR)/$*/last.v \
 	  $(PNR_RUN) -log $(EQUIV_DIR)/$*/write_netlist.log flow/write_netlist.tcl > /dev/null
-	EQUIV_WORK=$(EQUIV_DIR)/$* NETLIST_FILE=$(EQUIV_DIR)/$*/last.v SDC_FILE=constraints/$*.sdc \
+	EQUIV_WORK=$(EQUIV_DIR)/$* NETLIST_FILE=$(EQUIV_DIR)/$*/last.v SDC_FILE=constraints/$(call design_of,$*).sdc \
 	  THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SS_LIBS)" \
-	  MACRO_LIBS="$(call equiv_macro_libs,$*)" $(EQUIV_RUN) $*
+	  MACRO_LIBS="$(call equiv_macro_libs,$*)" $(EQUIV_RUN) $(call design_of,$*)
 
 # ============================================================================
 # Revision B

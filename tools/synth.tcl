@@ -12,7 +12,22 @@ set_thread_count $threads
 # Libraries
 # ============================================================================
 
-read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$::env(LIB_FILES)
+# The level's settings file names the threshold flavours and the price of leakage for its grade
+# (MEQ_GRADE); the flow passes every flavour's views, and those that the settings name are read.
+set grade ""
+if {[info exists ::env(MEQ_GRADE)]} { set grade $::env(MEQ_GRADE) }
+set vts {LVT RVT}
+source [file join [file dirname [file normalize [info script]]] .. flow $design.tcl]
+if {[info exists synth(vts)]} { set vts $synth(vts) }
+set lib_files {}
+foreach file $::env(LIB_FILES) {
+    if {![regexp {_(LVT|RVT|SLVT)_} [file tail $file] -> vt]} {
+        error "synth: no threshold flavour in the name of $file"
+    }
+    if {$vt in $vts} { lappend lib_files $file }
+}
+puts "synth: grade '$grade', flavours $vts, [llength $lib_files] cell libraries"
+read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$lib_files
 if {$::env(MACRO_LIBS) ne ""} {
     read_liberty {*}$::env(MACRO_LIBS)
 }
@@ -53,6 +68,10 @@ if {[llength $revision_ties]} {
 set stage_options {}
 if {[info exists ::env(STAGES_DIR)]} {
     set stage_options [list -stages $::env(STAGES_DIR)]
+}
+# In libraries of several flavours, the leakiest twin of a cell counts as this share larger.
+if {[info exists synth(leak_price)]} {
+    set_layout_estimate -figures [list leak_price $synth(leak_price)]
 }
 synthesize -effort medium {*}$stage_options
 
