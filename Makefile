@@ -6,8 +6,22 @@ include tools/tools.mk
 
 BUILD      ?= build
 RTL_DIR    ?= rtl
-LEVELS     := meq_lane meq_corr meq_slice
-PARTITIONS := meq_lane meq_corr
+
+# Speed grade (specification, Speed grades): none builds the base, GRADE=1500 the 1.5 GHz grade. A grade's
+# levels carry its name (meq_lane_1500) in their build folders, databases and sign-off configurations, and
+# are built from the same RTL, constraints and settings files, which read the grade from MEQ_GRADE.
+GRADE      ?=
+GRADES     := 1500
+BASE_LEVELS     := meq_lane meq_corr meq_slice
+BASE_PARTITIONS := meq_lane meq_corr
+grade_suffix = $(if $(1),_$(1))
+GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
+LEVELS     := $(addsuffix $(GRADE_SUFFIX),$(BASE_LEVELS))
+PARTITIONS := $(addsuffix $(GRADE_SUFFIX),$(BASE_PARTITIONS))
+ALL_LEVELS := $(BASE_LEVELS) $(foreach grade,$(GRADES),$(addsuffix _$(grade),$(BASE_LEVELS)))
+# A level's design (its RTL module, constraints and settings) and its grade
+design_of = $(patsubst %_1500,%,$(1))
+grade_of  = $(if $(filter %_1500,$(1)),1500)
 STAGES     := synth floorplan pdn place groute
 BACK_END   := cts route final
 PLATFORM   := /opt/orfs/flow/platforms/asap7
@@ -19,7 +33,8 @@ PYTHON_EXE ?= python3
 # ============================================================================
 
 RTL_FILES   = $(wildcard $(RTL_DIR)/*_pkg.sv) $(sort $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
-SS_LIBS     = $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+# Every flavour's slow views; the synthesis script keeps those that the level's settings name.
+SS_LIBS     = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -27,21 +42,32 @@ SS_LIBS     = $(foreach vt,LVT RVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_21112
 MEMORY_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 FLOW_COMMON = flow/setup.tcl tools/tools.mk $(sort $(wildcard tools/hooks/*.tcl))
 GDS_FILES   = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+# A grade's levels may hold SLVT cells.
+SLVT_GDS    = $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+SLVT_LEF    = $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+gds_files   = $(GDS_FILES) $(if $(call grade_of,$(1)),$(SLVT_GDS))
 
-# Partition views that the top reads as hardened macros
-BLOCK_VIEWS_meq_slice = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(part))
-BLOCK_FILES_meq_slice = $(foreach view,$(BLOCK_VIEWS_meq_slice),$(view).lef $(view)_ss.lib $(view)_ff.lib $(view)_tt.lib)
-BLOCK_GDS_meq_slice   = $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds)
+# Partition views that a top reads as hardened macros: each grade's top reads its own grade's partitions.
+define top_views
+BLOCK_VIEWS_meq_slice$(1) = $(foreach part,$(BASE_PARTITIONS),$(BUILD)/$(part)$(1)/$(part))
+BLOCK_FILES_meq_slice$(1) = $$(foreach view,$$(BLOCK_VIEWS_meq_slice$(1)),$$(view).lef $$(view)_ss.lib $$(view)_ff.lib $$(view)_tt.lib)
+BLOCK_GDS_meq_slice$(1)   = $(foreach part,$(BASE_PARTITIONS),$(BUILD)/$(part)$(1)/6_final.gds)
+endef
+$(eval $(call top_views,))
+$(foreach grade,$(GRADES),$(eval $(call top_views,_$(grade))))
 
-inputs_synth     = $(RTL_FILES) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_FILES_$(1))
-inputs_floorplan = $(BUILD)/$(1)/1_synth.v constraints/$(1).sdc flow/$(1).tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
-inputs_pdn       = $(BUILD)/$(1)/2_floorplan.odb flow/$(1).tcl flow/pdn.tcl $(FLOW_COMMON)
-inputs_place     = $(BUILD)/$(1)/3_pdn.odb constraints/$(1).sdc flow/$(1).tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/reports.tcl $(FLOW_COMMON)
-inputs_groute    = $(BUILD)/$(1)/4_place.odb flow/$(1).tcl flow/groute.tcl flow/reports.tcl $(FLOW_COMMON)
-inputs_cts       = $(BUILD)/$(1)/4_place.odb constraints/$(1).sdc flow/$(1).tcl flow/cts.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
-inputs_route     = $(BUILD)/$(1)/6_cts.odb constraints/$(1).sdc flow/$(1).tcl flow/route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
-inputs_final     = $(BUILD)/$(1)/7_route.odb flow/final.tcl flow/merge_gds.py $(GDS_FILES) $(FLOW_COMMON) $(BLOCK_FILES_$(1)) $(BLOCK_GDS_$(1))
-inputs_abstract  = $(BUILD)/$(1)/6_final.odb constraints/$(1).sdc flow/abstract.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
+level_sdc        = constraints/$(call design_of,$(1)).sdc constraints/grades.tcl
+level_settings   = flow/$(call design_of,$(1)).tcl
+
+inputs_synth     = $(RTL_FILES) $(call level_sdc,$(1)) $(call level_settings,$(1)) $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_FILES_$(1))
+inputs_floorplan = $(BUILD)/$(1)/1_synth.v $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
+inputs_pdn       = $(BUILD)/$(1)/2_floorplan.odb $(call level_settings,$(1)) flow/pdn.tcl $(FLOW_COMMON)
+inputs_place     = $(BUILD)/$(1)/3_pdn.odb $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/reports.tcl $(FLOW_COMMON)
+inputs_groute    = $(BUILD)/$(1)/4_place.odb $(call level_settings,$(1)) flow/groute.tcl flow/reports.tcl $(FLOW_COMMON)
+inputs_cts       = $(BUILD)/$(1)/4_place.odb $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/cts.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
+inputs_route     = $(BUILD)/$(1)/6_cts.odb $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
+inputs_final     = $(BUILD)/$(1)/7_route.odb flow/final.tcl flow/merge_gds.py $(call gds_files,$(1)) $(FLOW_COMMON) $(BLOCK_FILES_$(1)) $(BLOCK_GDS_$(1))
+inputs_abstract  = $(BUILD)/$(1)/6_final.odb $(call level_sdc,$(1)) flow/abstract.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
 
 output_synth     = 1_synth.v
 output_floorplan = 2_floorplan.odb
@@ -51,7 +77,7 @@ output_groute    = 5_groute.odb
 output_cts       = 6_cts.odb
 output_route     = 7_route.odb
 output_final     = 6_final.gds
-output_abstract  = $(1).lef
+output_abstract  = $(call design_of,$(1)).lef
 
 previous_synth     = $(BLOCK_FILES_$(1))
 previous_floorplan = $(BUILD)/$(1)/1_synth.v $(BLOCK_FILES_$(1))
@@ -75,16 +101,16 @@ define hash_inputs
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-PNR_ENV = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))"
+PNR_ENV = DESIGN=$(call design_of,$(1)) BUILD_DIR=$(BUILD)/$(1) MEQ_GRADE=$(call grade_of,$(1)) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))"
 
 # ============================================================================
 # Stage recipes
 # ============================================================================
 
 define recipe_synth
-	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+	DESIGN=$(call design_of,$(1)) MEQ_GRADE=$(call grade_of,$(1)) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
 	  LIB_FILES="$(SS_LIBS)" MACRO_LIBS="$(MEMORY_LIBS) $(foreach view,$(BLOCK_VIEWS_$(1)),$(view)_ss.lib)" \
-	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SDC_FILE=constraints/$(1).sdc \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SDC_FILE=constraints/$(call design_of,$(1)).sdc \
 	  $(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1
 endef
 
@@ -98,15 +124,16 @@ define recipe_final
 	$(call recipe_pnr,$(1),final)
 	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/$(1)/6_final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	        $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
-	        $(PLATFORM)/lef/fakeram7_256x32.lef $(foreach view,$(BLOCK_VIEWS_$(1)),$(view).lef) \
-	  --gds $(GDS_FILES) $(BLOCK_GDS_$(1)) --allow-empty 'fakeram.*' --out $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/merge_gds.log 2>&1
+	        $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(if $(call grade_of,$(1)),$(SLVT_LEF)) \
+	        $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x32.lef \
+	        $(foreach view,$(BLOCK_VIEWS_$(1)),$(view).lef) \
+	  --gds $(call gds_files,$(1)) $(BLOCK_GDS_$(1)) --allow-empty 'fakeram.*' --out $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/merge_gds.log 2>&1
 endef
 
 # One session a corner, from the routed layout and from constraints without the port drivers, which name the
 # slow library. The partitions' views serve the top, and the top's serve the chip.
 define recipe_abstract
-	grep -v set_driving_cell constraints/$(1).sdc > $(BUILD)/$(1)/abstract.sdc
+	grep -v set_driving_cell constraints/$(call design_of,$(1)).sdc > $(BUILD)/$(1)/abstract.sdc
 	for corner in SS FF TT; do \
 	  $(PNR_ENV) CORNER=$$$$corner SDC_FILE=$(BUILD)/$(1)/abstract.sdc \
 	    $(PNR_RUN) -log $(BUILD)/$(1)/abstract_$$$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
@@ -124,14 +151,15 @@ $(2)-$(1): $(BUILD)/$(1)/$(call output_$(2),$(1))
 .PHONY: $(2)-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
-$(foreach level,$(LEVELS),$(foreach stage,$(BACK_END),$(eval $(call stage_rule,$(level),$(stage)))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),abstract)))
+$(foreach level,$(ALL_LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(ALL_LEVELS),$(foreach stage,$(BACK_END),$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call stage_rule,$(level),abstract)))
 
-# The top's synthesis reads the partitions' views.
-$(foreach view,$(BLOCK_VIEWS_meq_slice),$(eval $(view)_ss.lib $(view)_ff.lib $(view)_tt.lib: $(view).lef))
-$(BUILD)/meq_lane/meq_lane.lef: $(BUILD)/meq_lane/abstract.stamp
-$(BUILD)/meq_corr/meq_corr.lef: $(BUILD)/meq_corr/abstract.stamp
+# The tops' synthesis reads the partitions' views.
+$(foreach top,$(filter meq_slice%,$(ALL_LEVELS)),$(foreach view,$(BLOCK_VIEWS_$(top)),\
+  $(eval $(view)_ss.lib $(view)_ff.lib $(view)_tt.lib: $(view).lef)))
+$(foreach level,$(filter meq_lane% meq_corr%,$(ALL_LEVELS)),\
+  $(eval $(BUILD)/$(level)/$(call design_of,$(level)).lef: $(BUILD)/$(level)/abstract.stamp))
 
 # ============================================================================
 # Groups
@@ -191,7 +219,7 @@ FINAL_GDS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 
 # Spare-cell report of each final database: one session a level, then one report of all
 SPARE_LEVELS ?= $(LEVELS)
-SPARES_OUT   ?= $(BUILD)/spares
+SPARES_OUT   ?= $(BUILD)/spares$(GRADE_SUFFIX)
 spares: $(foreach level,$(SPARE_LEVELS),$(BUILD)/$(level)/6_final.gds)
 	@mkdir -p $(SPARES_OUT)
 	rm -f $(SPARES_OUT)/spares.rpt $(SPARES_OUT)/spares.metrics
@@ -206,9 +234,11 @@ spares: $(foreach level,$(SPARE_LEVELS),$(BUILD)/$(level)/6_final.gds)
 .PHONY: spares
 
 # Utilization, channels, outline, layers, SLVT share, cell counts and the slice's port budgets
+# A grade's checks write beside the base's, in folders that carry its name.
 check-targets: $(FINAL_GDS)
-	mkdir -p $(BUILD)/targets
-	BUILD=$(BUILD) $(PNR_RUN) -log $(BUILD)/targets/check_targets.log flow/check_targets.tcl > /dev/null
+	mkdir -p $(BUILD)/targets$(GRADE_SUFFIX)
+	BUILD=$(BUILD) TARGETS_DIR=$(BUILD)/targets$(GRADE_SUFFIX) TARGETS_GRADE=$(GRADE) MEQ_GRADE=$(GRADE) \
+	  $(PNR_RUN) -log $(BUILD)/targets$(GRADE_SUFFIX)/check_targets.log flow/check_targets.tcl > /dev/null
 
 # Revision B's top in place of the base top, and its constraints' budgets beside the base's. It stays apart
 # from check-targets, so that the base check never waits for the ECO. The GDS is the ECO's last output.
@@ -252,10 +282,10 @@ spares-eco1:
 # Setup and hold through every level at once, from each level's final netlist and parasitics, one corner a
 # session
 flat-timing: $(FINAL_GDS)
-	mkdir -p $(BUILD)/flat
+	mkdir -p $(BUILD)/flat$(GRADE_SUFFIX)
 	for corner in SS FF; do \
-	  CORNER=$$corner OUT_DIR=$(BUILD)/flat LEVELS_DIR=$(BUILD) \
-	    $(PNR_RUN) -log $(BUILD)/flat/flat_$$corner.log flow/flat_timing.tcl > /dev/null || exit 1; \
+	  CORNER=$$corner OUT_DIR=$(BUILD)/flat$(GRADE_SUFFIX) LEVELS_DIR=$(BUILD) MEQ_GRADE=$(GRADE) \
+	    $(PNR_RUN) -log $(BUILD)/flat$(GRADE_SUFFIX)/flat_$$corner.log flow/flat_timing.tcl > /dev/null || exit 1; \
 	done
 
 flat-timing-revb: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $(REVISION_B_TOP).gds \
@@ -281,19 +311,30 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS  := $(LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1
 OWN_CHECKS    := check-targets flat-timing equiv scan-sim xcheck
 REVB_CHECKS   := check-eco check-eco-faults check-frozen-except check-targets-revb flat-timing-revb equiv-meq_slice_revb equiv-revb-base
-ECO1_CHECKS   := eco1-configs eco1-bench spares-eco1 equiv-meq_slice_eco1 equiv-meq_slice_eco1-start \
-                 equiv-meq_slice_revb_eco1 equiv-meq_slice_revb_eco1-start check-targets-eco1 flat-timing-eco1
+ECO1_CHECKS   := eco1-configs eco1-bench eco1-bench-mutants eco1-bench-gates spares-eco1 equiv-meq_slice_eco1 \
+                 equiv-meq_slice_eco1-start equiv-meq_slice_revb_eco1 equiv-meq_slice_revb_eco1-start \
+                 check-targets-eco1 flat-timing-eco1
 
-signoff: final abstract eco eco1
+# The speed grades follow the base: their three levels, then their own checks, each grade in a make of its own.
+GRADE_LEVELS  := $(foreach grade,$(GRADES),$(addsuffix _$(grade),$(BASE_LEVELS)))
+GRADE_CHECKS  := grade-configs check-floorplan check-targets flat-timing equiv scan-sim xcheck-netlist spares
+
+signoff: final abstract eco eco1 $(foreach level,$(GRADE_LEVELS),final-$(level) abstract-$(level))
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	for run in $(SIGNOFF_RUNS); do \
+	for run in $(SIGNOFF_RUNS) $(GRADE_LEVELS); do \
 	  signoff run signoff/$$run.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$run \
 	    > $(BUILD)/signoff/$$run.log 2>&1 || status=1; \
 	  echo "$$run: $$(tail -n 1 $(BUILD)/signoff/$$run.log)"; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) spares $(REVB_CHECKS) $(ECO1_CHECKS) || status=1; \
+	for grade in $(GRADES); do $(MAKE) -k GRADE=$$grade $(GRADE_CHECKS) || status=1; done; \
 	exit $$status
+
+grade-configs:
+	$(PYTHON_EXE) flow/grade_configs.py --check
+
+.PHONY: grade-configs
 
 FORCE:
 .PHONY: FORCE $(STAGES) $(BACK_END) abstract check-floorplan check-targets flat-timing signoff

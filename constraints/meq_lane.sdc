@@ -8,13 +8,22 @@ if {[info exists ::SIGNOFF_MODE]}      { set mode $::SIGNOFF_MODE }
 if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# The grade file stands beside this one; a copy elsewhere (the views' constraints) reads it from the root.
+set grades_file [file join [file dirname [info script]] grades.tcl]
+if {![file exists $grades_file]} { set grades_file constraints/grades.tcl }
+source $grades_file
+
+# ============================================================================
 # Clock clk
 # ============================================================================
 
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 709
+    set clk_period [dict get $grade_budgets period]
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
@@ -52,15 +61,15 @@ set data_outputs [get_ports {rb_data* eq_data*}]
 set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
 
-set_input_delay  {*}$outside -max 450 $data_inputs
+set_input_delay  {*}$outside -max [dict get $grade_budgets partition] $data_inputs
 set_input_delay  {*}$outside -min 0   $data_inputs
-set_output_delay {*}$outside -max 450 $data_outputs
+set_output_delay {*}$outside -max [dict get $grade_budgets partition] $data_outputs
 set_output_delay {*}$outside -min 0   $data_outputs
 
 if {$mode eq "shift"} {
     set scan_budget 5000
 } else {
-    set scan_budget 450
+    set scan_budget [dict get $grade_budgets partition]
 }
 set_input_delay  {*}$outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$outside -min 0            $scan_inputs

@@ -8,6 +8,15 @@ if {[info exists ::SIGNOFF_MODE]}      { set mode $::SIGNOFF_MODE }
 if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# The grade file stands beside this one; a copy elsewhere (the views' constraints) reads it from the root.
+set grades_file [file join [file dirname [info script]] grades.tcl]
+if {![file exists $grades_file]} { set grades_file constraints/grades.tcl }
+source $grades_file
+
+# ============================================================================
 # Clocks clk and rp_clk
 # ============================================================================
 
@@ -15,7 +24,7 @@ if {$mode eq "shift"} {
     set clk_period    10000
     set rp_clk_period 10000
 } else {
-    set clk_period    709
+    set clk_period    [dict get $grade_budgets period]
     set rp_clk_period 4000
 }
 create_clock -name clk    -period $clk_period    [get_ports clk]
@@ -52,16 +61,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set sample_inputs [get_ports {smp_data* smp_valid smp_frame}]
-set_input_delay  {*}$outside -max 284 $sample_inputs
+set_input_delay  {*}$outside -max [dict get $grade_budgets sample] $sample_inputs
 set_input_delay  {*}$outside -min 0   $sample_inputs
 
 set output_ports [get_ports {eq_data* eq_valid eq_frame}]
-set_output_delay {*}$outside -max 284 $output_ports
+set_output_delay {*}$outside -max [dict get $grade_budgets sample] $output_ports
 set_output_delay {*}$outside -min 0   $output_ports
 
-set_input_delay  {*}$outside -max 320 [get_ports txb_in*]
+set_input_delay  {*}$outside -max [dict get $grade_budgets transmit] [get_ports txb_in*]
 set_input_delay  {*}$outside -min 0   [get_ports txb_in*]
-set_output_delay {*}$outside -max 320 [get_ports txb_out*]
+set_output_delay {*}$outside -max [dict get $grade_budgets transmit] [get_ports txb_out*]
 set_output_delay {*}$outside -min 0   [get_ports txb_out*]
 
 # The scan ports carry nothing in func and keep all but 10 ps of the cycle there; in shift they get the
@@ -107,14 +116,14 @@ set_output_delay {*}$port_outside -min 0            [get_ports {scan_out[23]}]
 # ============================================================================
 
 # Both resets enter two-stage synchronizers, so only the wire to each first stage is bounded.
-set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
+set_max_delay [dict get $grade_budgets period] -ignore_clock_latency -from [get_ports {rst_n rp_rst_n}]
 # A synchronizer's first stage resolves whatever the reset does, so it has no hold check.
 set_false_path -hold -from [get_ports {rst_n rp_rst_n}]
 
 # Every crossing from clk to rp_clk goes through a synchronizer, so the bound only limits the skew between bits.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
+set_max_delay [dict get $grade_budgets period] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk]
 # Every crossing from rp_clk to clk goes through a synchronizer, so the bound only limits the skew between bits.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
+set_max_delay [dict get $grade_budgets period] -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning, and the synchronizers absorb it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 # Hold between asynchronous clocks has no meaning, and the synchronizers absorb it.

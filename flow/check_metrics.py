@@ -6,11 +6,8 @@
 import os
 import sys
 
-STAGES = {
-    "meq_lane":  ["4_place", "5_groute", "6_cts", "7_route"],
-    "meq_corr":  ["4_place", "5_groute", "6_cts", "7_route"],
-    "meq_slice": ["4_place", "5_groute", "6_cts", "7_route"],
-}
+STAGES = ["4_place", "5_groute", "6_cts", "7_route"]
+LEVELS = ["meq_lane", "meq_corr", "meq_slice"]
 LIMITS = [("setup_wns_ps", "min", 0.0), ("hold_wns_ps", "min", 0.0), ("overflow", "max", 0.0), ("drc", "max", 0.0)]
 OPTIONAL = {("overflow", "4_place"), ("overflow", "6_cts"), ("drc", "4_place"), ("drc", "5_groute"), ("drc", "6_cts")}
 
@@ -40,10 +37,12 @@ def read_metrics(path):
 
 def main():
     build = sys.argv[1] if len(sys.argv) > 1 else "build"
+    # A speed grade's levels are named after it: check_metrics.py build meq_lane_1500 meq_corr_1500 ...
+    levels = sys.argv[2:] or LEVELS
     pending = read_pending("signoff/pending")
     failures = 0
-    for level, stages in STAGES.items():
-        for stage in stages:
+    for level in levels:
+        for stage in STAGES:
             path = os.path.join(build, level, f"{stage}.metrics")
             try:
                 figures = read_metrics(path)

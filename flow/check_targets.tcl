@@ -20,7 +20,15 @@ if {[info exists ::env(TARGETS_REVISION)]} { set revision $::env(TARGETS_REVISIO
 if {$revision ni {base B eco1 B_eco1}} {
     error "check_targets: TARGETS_REVISION must be base, B, eco1 or B_eco1, not $revision"
 }
-set top_odb $build/meq_slice/6_final.odb
+# A speed grade's levels stand in folders that carry its name (meq_lane_1500); only the base revision has one.
+set grade ""
+if {[info exists ::env(TARGETS_GRADE)]} { set grade $::env(TARGETS_GRADE) }
+if {$grade ni {"" 1500}} { error "check_targets: TARGETS_GRADE must be empty or 1500, not $grade" }
+if {$grade ne "" && $revision ne "base"} { error "check_targets: the $grade grade has no revision $revision" }
+set suffix [expr {$grade eq "" ? "" : "_$grade"}]
+proc level_dir {level} { file join $::build $level$::suffix }
+
+set top_odb [level_dir meq_slice]/6_final.odb
 if {$revision eq "B"} { set top_odb $build/meq_slice_revb/6_final.odb }
 # ECO 1 on either revision's top
 if {$revision eq "eco1"} { set top_odb $build/meq_slice_eco1/6_final.odb }
@@ -43,6 +51,8 @@ set target(supply_layers)   {M8 M9}
 
 # Sample input and equalized output delays of each constraints file, max and min, ps
 set budgets [dict create meq_slice {284 0}]
+# Karri-MEQ Specification, section 10: the grade scales them with the period.
+if {$grade eq "1500"} { set budgets [dict create meq_slice {267 0}] }
 if {$revision in {B B_eco1}} { dict set budgets meq_slice_revb {355 0} }
 
 # ============================================================================
@@ -80,10 +90,11 @@ proc um {value} { expr {double($value) / $::dbu} }
 proc level_setup {level} {
     set views {}
     if {$level ni $::partitions} {
-        set views [lmap part $::partitions { file join $::build $part $part }]
+        set views [lmap part $::partitions { file join [level_dir $part] $part }]
     }
     set child [interp create]
-    $child eval [list array set ::env [list DESIGN $level BUILD_DIR [file join $::build $level] BLOCK_VIEWS $views]]
+    $child eval [list array set ::env [list DESIGN $level BUILD_DIR [level_dir $level] BLOCK_VIEWS $views \
+                                          MEQ_GRADE $::grade]]
     $child eval [list source [file join $::flow_dir setup.tcl]]
     set setup [dict create]
     foreach name {tech_lef cell_lefs macro_lefs block_lefs macro_libs block_libs} {
@@ -362,9 +373,10 @@ proc check_channels {level block} {
 
 set copies [dict create]
 figure targets revision $revision
+figure targets grade [expr {$grade eq "" ? "base" : $grade}]
 
 foreach level $levels {
-    set odb $build/$level/6_final.odb
+    set odb [level_dir $level]/6_final.odb
     if {$level eq "meq_slice"} { set odb $top_odb }
     if {[info exists ::env(TARGETS_ODB_$level)]} { set odb [file normalize $::env(TARGETS_ODB_$level)] }
     set databases($level) $odb

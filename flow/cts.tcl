@@ -99,7 +99,7 @@ read_modes
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+setup_repair cts -repair_tns 100
 
 # Setup repair leaves knots of rebuffered nets that overflow global routes by a track; annealing for room
 # undoes most of them before hold buffers come in.

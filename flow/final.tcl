@@ -12,8 +12,7 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
 # Taps and fillers have no logic view.
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-                             FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $build_dir/6_final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $filler_cells] $build_dir/6_final.v
 
 # Parasitics for timing across the levels
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -17,8 +17,11 @@ set levels_dir $root_dir/build
 if {[info exists ::env(LEVELS_DIR)]} { set levels_dir [file normalize $::env(LEVELS_DIR)] }
 
 # The top may come from elsewhere than the levels, such as revision B with its own constraints.
-set top_netlist $levels_dir/meq_slice/6_final.v
-set top_spef    $levels_dir/meq_slice/6_final.spef
+# A speed grade's levels stand in folders that carry its name, and its constraints come from MEQ_GRADE.
+set suffix [expr {$grade eq "" ? "" : "_$grade"}]
+
+set top_netlist $levels_dir/meq_slice$suffix/6_final.v
+set top_spef    $levels_dir/meq_slice$suffix/6_final.spef
 set top_sdc     $root_dir/constraints/meq_slice.sdc
 if {[info exists ::env(TOP_NETLIST)]} { set top_netlist [file normalize $::env(TOP_NETLIST)] }
 if {[info exists ::env(TOP_SPEF)]}    { set top_spef    [file normalize $::env(TOP_SPEF)] }
@@ -52,7 +55,7 @@ proc format_ps {value} { format %.1f $value }
 
 set commit unknown
 catch { set commit [exec git -C $root_dir rev-parse --short HEAD] }
-note "Flat timing of meq_slice at $corner, commit $commit"
+note "Flat timing of meq_slice at $corner, grade [expr {$grade eq "" ? "base" : $grade}], commit $commit"
 note "Levels from $levels_dir"
 note "Top constraints $top_sdc"
 note ""
@@ -64,8 +67,8 @@ set stamp($top_sdc) [list [file size $top_sdc] [file mtime $top_sdc]]
 
 # A SPEF of another level reads with warnings only, so its design name is checked first.
 foreach level {meq_lane meq_corr meq_slice} {
-    set netlist($level) $levels_dir/$level/6_final.v
-    set spef($level)    $levels_dir/$level/6_final.spef
+    set netlist($level) $levels_dir/$level$suffix/6_final.v
+    set spef($level)    $levels_dir/$level$suffix/6_final.spef
     if {$level eq "meq_slice"} {
         set netlist($level) $top_netlist
         set spef($level)    $top_spef

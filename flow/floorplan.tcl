@@ -55,6 +55,8 @@ if {$floorplan(kind) eq "partition"} {
     set core_w [expr {($cell_area * $growth + $macro_area) / ($floorplan(utilization) / 100.0) / $core_h}]
     set core_w [expr {ceil($core_w / $site_w) * $site_w}]
     set die_width  [expr {$core_w + 2 * $margin}]
+    # A speed grade keeps the base's outline, whatever its own netlist's area.
+    if {[info exists floorplan(die_width)]} { set die_width $floorplan(die_width) }
     set die_height [expr {$core_h + 2 * $margin}]
 } else {
     set partitions {}

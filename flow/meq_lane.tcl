@@ -3,6 +3,21 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Synthesis and cell flavours
+# ============================================================================
+
+# The base maps to LVT and RVT. The 1.5 GHz grade adds the kit's SLVT cells: synthesis takes SLVT twins
+# where the clock needs them, the leakiest twin counted 30% larger than its area (the kit's default, 4%,
+# gave the lane 43% SLVT; 30% gave it 8% and a smaller netlist than the base's, run S1). After that only a
+# threshold swap on paths that still fail may take SLVT (setup.tcl, setup_repair).
+set synth(vts) {LVT RVT}
+if {$grade eq "1500"} {
+    set synth(vts)        {LVT RVT SLVT}
+    set synth(leak_price) 0.3
+    set vts               {LVT RVT SLVT}
+}
+
+# ============================================================================
 # Floorplan
 # ============================================================================
 
@@ -14,6 +29,10 @@ set floorplan(growth)      1.086
 set floorplan(rows)        518
 set floorplan(macro_halo)  1.0
 set floorplan(margin)      1.08
+# 1.5 GHz grade: the base's outline (specification, Speed grades), not one sized from the grade's netlist
+if {$grade eq "1500"} {
+    set floorplan(die_width) 71.010
+}
 
 # Samples enter along the west part of the south edge, symbols leave north.
 set pins(bands) {
@@ -35,6 +54,12 @@ set pdn(m6_pitch)    5.4
 # ============================================================================
 
 set place(density)   0.70
+# 1.5 GHz grade: after setup repair, the cells of paths that still fail may swap to SLVT. Repair free to
+# choose SLVT in any move took 45% of the lane's cells at placement and 47% after the tree (runs S2, S3).
+if {$grade eq "1500"} {
+    set place(slvt) 1
+    set place(slvt_recover) 30
+}
 
 # Spare cells: about 0.5% of the partition's standard cells (spares.tcl)
 set spare(share)     0.5
@@ -54,6 +79,11 @@ set scan(columns)    8
 set cts(max_skew)    30
 set cts(max_slew)    50
 set cts(hold_margin) 8
+# 1.5 GHz grade: after setup repair, the cells of paths that still fail may swap to SLVT.
+if {$grade eq "1500"} {
+    set cts(slvt) 1
+    set cts(slvt_recover) 30
+}
 
 # ============================================================================
 # Routing
@@ -63,3 +93,8 @@ set route(top_layer)     M6
 set route(signal_layers) M2-M6
 set route(clock_layers)  M4-M6
 set route(adjustment)    0.25
+# 1.5 GHz grade: after setup repair on global routes, the cells of paths that still fail may swap to SLVT.
+if {$grade eq "1500"} {
+    set route(slvt) 1
+    set route(slvt_recover) 30
+}

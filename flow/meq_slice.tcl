@@ -3,6 +3,21 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Synthesis and cell flavours
+# ============================================================================
+
+# The base maps to LVT and RVT. The 1.5 GHz grade adds the kit's SLVT cells: synthesis takes SLVT twins
+# where the clock needs them, the leakiest twin counted 30% larger than its area (the kit's default, 4%,
+# gave the lane 43% SLVT; 30% gave it 8% and a smaller netlist than the base's, run S1). After that only a
+# threshold swap on paths that still fail may take SLVT (setup.tcl, setup_repair).
+set synth(vts) {LVT RVT}
+if {$grade eq "1500"} {
+    set synth(vts)        {LVT RVT SLVT}
+    set synth(leak_price) 0.3
+    set vts               {LVT RVT SLVT}
+}
+
+# ============================================================================
 # Floorplan
 # ============================================================================
 
@@ -70,6 +85,13 @@ set pdn(stack_rows)    6
 # ============================================================================
 
 set place(density)   0.60
+# 1.5 GHz grade: after setup repair, the cells of paths that still fail may swap to SLVT. Repair free to
+# choose SLVT in any move took 45% of the lane's cells at placement and 47% after the tree (runs S2, S3).
+# The top's placement repair aims 70 ps past zero (below), so only cells with more than that go back to LVT.
+if {$grade eq "1500"} {
+    set place(slvt) 1
+    set place(slvt_recover) 80
+}
 
 # Routed channel wires carry about a third more capacitance than the placement estimate, which cost the
 # sample fan-out to u_lane3 about 70 ps between placement and global route; setup repair aims that far past zero.
@@ -107,6 +129,11 @@ set scan(async_ports) {rst_n rp_rst_n}
 set cts(max_skew)    30
 set cts(max_slew)    50
 set cts(hold_margin) 8
+# 1.5 GHz grade: after setup repair, the cells of paths that still fail may swap to SLVT.
+if {$grade eq "1500"} {
+    set cts(slvt) 1
+    set cts(slvt_recover) 30
+}
 
 # ============================================================================
 # Routing
@@ -116,6 +143,11 @@ set route(top_layer)     M7
 set route(signal_layers) M2-M7
 set route(clock_layers)  M4-M7
 set route(adjustment)    0.25
+# 1.5 GHz grade: after setup repair on global routes, the cells of paths that still fail may swap to SLVT.
+if {$grade eq "1500"} {
+    set route(slvt) 1
+    set route(slvt_recover) 30
+}
 
 # The port budgets of the top bind on the transmit stage 1 inputs. Read at load, without wires, they counted
 # from a register 20 ps ahead of the one that sign-off takes as the mean arrival (run W4), which padded hold

@@ -196,7 +196,7 @@ set margin_args {}
 if {[info exists place(setup_margin)]} {
     set margin_args [list -setup_margin $place(setup_margin)]
 }
-repair_timing -setup -repair_tns 100 {*}$margin_args
+setup_repair place -repair_tns 100 {*}$margin_args
 
 # Repair moves cells along late paths, and took some transmit inverters to stage 2, which left stage 1's flop
 # to drive the wire across alone, over the slew limit. They go back beside their flops.

@@ -53,9 +53,9 @@ repair_design
 # A level may repair setup on global routes by sizing alone, where their estimate of long nets is far too
 # slow: buffers added for it build repeater chains slower than the routed wire needs.
 if {[info exists route(setup_on_global_routes)] && $route(setup_on_global_routes) eq "size"} {
-    repair_timing -setup -repair_tns 100 -skip_buffering
+    setup_repair route -repair_tns 100 -skip_buffering
 } else {
-    repair_timing -setup -repair_tns 100
+    setup_repair route -repair_tns 100
 }
 repair_timing -hold -hold_margin $cts(hold_margin)
 
@@ -112,11 +112,17 @@ if {[info exists route(pad_held_nets)] && $route(pad_held_nets)} {
 }
 source $hooks_dir/route_repair.tcl
 
+# SLVT cells that the routed timing leaves with slack to spare go back to LVT, whose cells share their
+# layout, so no wire changes.
+if {[stage_allows_slvt route]} {
+    recover_slvt $route(slvt_recover)
+}
+
 # ============================================================================
 # Fill and supplies
 # ============================================================================
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement $filler_cells
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

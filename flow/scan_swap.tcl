@@ -12,7 +12,7 @@ set swapped  0
 
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([LR])$} $master_name -> drive vt]} continue
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} continue
 
     set name      [$inst getName]
     set scan_cell [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]

@@ -10,6 +10,12 @@ set platform  /opt/orfs/flow/platforms/asap7
 # Steps that need the router's own commands or options
 set hooks_dir $root_dir/tools/hooks
 
+# Speed grade (constraints/grades.tcl): none is the base, 1500 the 1.5 GHz grade. A level's settings read it.
+set grade ""
+if {[info exists ::env(MEQ_GRADE)]} { set grade $::env(MEQ_GRADE) }
+# Threshold flavours of the cells that a level loads; a grade's settings may add SLVT.
+set vts {LVT RVT}
+
 # ============================================================================
 # Kit
 # ============================================================================
@@ -26,7 +32,7 @@ set macro_libs [list $platform/lib/NLDM/fakeram_256x64.lib \
 proc corner_libs {corner} {
     set dir $::platform/lib/NLDM
     set files {}
-    foreach vt {LVT RVT} {
+    foreach vt $::vts {
         lappend files $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
                       $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                       $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
@@ -56,6 +62,13 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 # ============================================================================
 
 source $flow_dir/$design.tcl
+
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+if {"SLVT" in $vts} {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    # The filler placer matches each gap's flavour, so SLVT cells need SLVT fillers beside them.
+    lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # ============================================================================
 # Loading
@@ -89,3 +102,59 @@ proc save_stage {name} {
 
 # Repairs keep to the cells that synthesis may use, scan flops and clock gates aside.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+
+# Where a level loads SLVT, every repair keeps to LVT and RVT, and a resized cell leaves SLVT. Where a
+# stage's settings allow it (place(slvt), cts(slvt), route(slvt)), setup repair is followed by a pass that
+# only swaps the threshold of cells on paths that still fail, and that pass alone may take SLVT.
+set slvt_cells *_ASAP7_75t_SL
+if {"SLVT" in $vts} { lappend repair_dont_use $slvt_cells }
+
+proc stage_allows_slvt {stage} {
+    upvar #0 $stage settings
+    expr {"SLVT" in $::vts && [info exists settings(slvt)] && $settings(slvt)}
+}
+
+proc setup_repair {stage args} {
+    repair_timing -setup {*}$args
+    if {![stage_allows_slvt $stage]} return
+    unset_dont_use $::slvt_cells
+    set status [catch {
+        repair_timing -setup -sequence vt_swap {*}$args
+        # The swap pass takes every cell of a failing path, and most of them then have slack to spare: those
+        # go back to LVT. A second pass runs only where that lost the stage its positive slack, since it
+        # swaps more than the paths that fail.
+        upvar #0 $stage settings
+        recover_slvt $settings(slvt_recover)
+        if {[worst_slack -max] < 0} {
+            repair_timing -setup -sequence vt_swap {*}$args
+        }
+    } result options]
+    set_dont_use $::slvt_cells
+    return -options $options $result
+}
+
+proc cell_setup_slack {cell} {
+    set worst Inf
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# SLVT cells whose outputs have at least this much setup slack, in ps, go back to their LVT twins, the most
+# slack first. Each cell's slack is read again before its swap, since earlier swaps load its paths.
+proc recover_slvt {keep} {
+    set cells [lmap cell [get_cells -quiet -filter "ref_name =~ $::slvt_cells"] {
+        list $cell [cell_setup_slack $cell]
+    }]
+    set swapped 0
+    foreach entry [lsort -real -decreasing -index 1 $cells] {
+        lassign $entry cell slack
+        if {$slack < $keep} break
+        if {[cell_setup_slack $cell] < $keep} continue
+        replace_cell $cell [regsub {_SL$} [get_property $cell ref_name] {_L}]
+        incr swapped
+    }
+    puts "recover_slvt: $swapped of [llength $cells] SLVT cells back to LVT, with $keep ps or more of setup slack"
+}

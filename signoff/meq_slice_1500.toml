@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------------
+# meq_slice_1500.toml    Sign-off configuration of the slice top level, 1.5 GHz grade
+# ----------------------------------------------------------------------------
+
+# grade_configs.py wrote this file from signoff/meq_slice.toml: do not edit by hand.
+include = "signoff/meq_slice_1500.limits.toml"
+design   = "designs/meq_slice_1500.json"
+patience = 4
+
+[files]
+synth = "build/meq_slice_1500/1_synth.v"
+def   = "build/meq_slice_1500/6_final.def"
+gds   = "build/meq_slice_1500/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/meq_slice.sdc"]
+vars = { MEQ_GRADE = "1500" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/meq_slice.sdc"]
+vars = { MEQ_GRADE = "1500" }
+
+# ============================================================================
+# Port budgets beyond the locked ones
+# ============================================================================
+
+# Scan ports carry nothing in func and keep nearly the whole cycle there
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.010]
+output_ns = [0.0, 0.010]
+
+# Data ports keep their func budgets in shift, where the clocks run at 10 ns
+[[timing.port]]
+name      = ["smp_data*", "smp_valid", "smp_frame"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.267]
+
+[[timing.port]]
+name      = ["eq_data*", "eq_valid", "eq_frame"]
+modes     = ["shift"]
+output_ns = [0.0, 0.267]
+
+[[timing.port]]
+name      = "txb_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.301]
+
+[[timing.port]]
+name      = "txb_out*"
+modes     = ["shift"]
+output_ns = [0.0, 0.301]
+
+[[timing.port]]
+name      = ["rp_req", "rp_write", "rp_addr*", "rp_wdata*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["rp_ack", "rp_rdata*"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+# ============================================================================
+# Hardened partitions and memories
+# ============================================================================
+
+[[macro]]
+name = "meq_lane"
+lef  = "build/meq_lane_1500/meq_lane.lef"
+gds  = "build/meq_lane_1500/6_final.gds"
+lib  = { slow = "build/meq_lane_1500/meq_lane_ss.lib", typical = "build/meq_lane_1500/meq_lane_tt.lib", fast = "build/meq_lane_1500/meq_lane_ff.lib" }
+report = "build/signoff/meq_lane_1500/report.json"
+
+[[macro]]
+name = "meq_corr"
+lef  = "build/meq_corr_1500/meq_corr.lef"
+gds  = "build/meq_corr_1500/6_final.gds"
+lib  = { slow = "build/meq_corr_1500/meq_corr_ss.lib", typical = "build/meq_corr_1500/meq_corr_tt.lib", fast = "build/meq_corr_1500/meq_corr_ff.lib" }
+report = "build/signoff/meq_corr_1500/report.json"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rp_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.core_reset*", "u_reset.u_sync_port.stage2"]
+reason = "each domain's synchronized reset is synchronized into the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port_rp.request_level", "u_port_core.acknowledge_level"]
+reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_port_rp.request_write", "u_port_rp.request_address", "u_port_rp.request_data", "u_port_core.result"]
+reason   = "access word and result, held while the synchronized request or acknowledge loads them"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"
