@@ -21,7 +21,7 @@ endef
 # same functions, so renamed copies of the RVT models stand in for them.
 RVT_MODELS = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)
 
-$(SIM_DIR)/cells/models.f: $(RVT_MODELS)
+$(SIM_DIR)/cells/models.f: $(RVT_MODELS) tools/sim.mk
 	@test -n "$(RVT_MODELS)" || { echo "no cell models in $(KIT_MODELS)"; exit 1; }
 	mkdir -p $(dir $@)
 	rm -f $@
