@@ -8,9 +8,9 @@ HANDOFF_WORK   := $(HANDOFF_DIR)/work
 HANDOFF_MODES  := func shift
 REVISION_B_DIR ?= $(BUILD)/meq_slice_revb
 
-# Every level of the base and the top of revision B. A subset, such as the base levels alone, gives a partial
-# hand-off whose manifest lists only that subset.
-HANDOFF_SETS ?= $(LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1
+# Every level of the base, the tops of revision B and ECO 1, and every level of the 1.5 GHz grade. A subset,
+# such as the base levels alone, gives a partial hand-off whose manifest lists only that subset.
+HANDOFF_SETS ?= $(BASE_LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1 $(GRADE_LEVELS)
 
 # ============================================================================
 # Sets
@@ -28,7 +28,22 @@ set_final_$(1)    = $(BUILD)/$(1)/6_final.gds
 set_sdc_$(1)      = constraints/$(1).sdc
 set_views_$(1)    = $(BUILD)/$(1)/$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call base_set,$(level))))
+$(foreach level,$(BASE_LEVELS),$(eval $(call base_set,$(level))))
+
+# A grade's levels are built as the base's are, in folders named after the grade, and their constraints read
+# the grade's period and budgets.
+define grade_set
+set_level_$(1)    = $(call design_of,$(1))
+set_revision_$(1) = base at $(call grade_of,$(1))
+set_title_$(1)    = $(call design_of,$(1)) 1.5 GHz grade
+set_dir_$(1)      = $(BUILD)/$(1)
+set_db_$(1)       = $(BUILD)/$(1)/6_final.gds
+set_final_$(1)    = $(BUILD)/$(1)/6_final.gds
+set_sdc_$(1)      = constraints/$(call design_of,$(1)).sdc constraints/grades.tcl
+set_views_$(1)    = $(BUILD)/$(1)/$(call design_of,$(1))
+set_grade_$(1)    = $(call grade_of,$(1))
+endef
+$(foreach level,$(GRADE_LEVELS),$(eval $(call grade_set,$(level))))
 
 # Revision B's layout comes from the ECO, and its views are written here. Its constraints source the base's.
 set_level_meq_slice_revb    = meq_slice
@@ -57,7 +72,7 @@ endef
 $(eval $(call eco1_set,meq_slice_eco1,base ECO 1,ECO 1,constraints/meq_slice.sdc))
 $(eval $(call eco1_set,meq_slice_revb_eco1,B ECO 1,revision B ECO 1,constraints/meq_slice_revb.sdc))
 
-HANDOFF_ALL_SETS := $(LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1
+HANDOFF_ALL_SETS := $(BASE_LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1 $(GRADE_LEVELS)
 ifneq ($(filter-out $(HANDOFF_ALL_SETS),$(HANDOFF_SETS)),)
 $(error HANDOFF_SETS names unknown sets: $(filter-out $(HANDOFF_ALL_SETS),$(HANDOFF_SETS)))
 endif
@@ -91,13 +106,13 @@ pins: $(foreach level,$(LEVELS),pins-$(level))
 
 # The sign-off helper that the constraints source is an input as well, because it picks the reference pins.
 define sdc_rule
-$(HANDOFF_WORK)/$(1)_$(2).stamp: $(set_db_$(1)) $(BLOCK_FILES_$(set_level_$(1))) FORCE
+$(HANDOFF_WORK)/$(1)_$(2).stamp: $(set_db_$(1)) $(BLOCK_FILES_$(if $(set_grade_$(1)),$(1),$(set_level_$(1)))) FORCE
 	$$(call hash_inputs,$$@,$(set_dir_$(1))/6_final.odb $(set_sdc_$(1)) /opt/signoff/sdc.tcl flow/write_handoff.tcl \
-	  flow/scenes.tcl flow/$(set_level_$(1)).tcl $(FLOW_COMMON) $(BLOCK_FILES_$(set_level_$(1))))
+	  flow/scenes.tcl flow/$(set_level_$(1)).tcl $(FLOW_COMMON) $(BLOCK_FILES_$(if $(set_grade_$(1)),$(1),$(set_level_$(1)))))
 
 $(HANDOFF_WORK)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_$(2).stamp
-	DESIGN=$(set_level_$(1)) BUILD_DIR=$(set_dir_$(1)) BLOCK_VIEWS="$(BLOCK_VIEWS_$(set_level_$(1)))" \
-	  SDC_FILE=$(firstword $(set_sdc_$(1))) SIGNOFF_MODE=$(2) SDC_OUT=$$@ \
+	DESIGN=$(set_level_$(1)) BUILD_DIR=$(set_dir_$(1)) BLOCK_VIEWS="$(BLOCK_VIEWS_$(if $(set_grade_$(1)),$(1),$(set_level_$(1))))" \
+	  MEQ_GRADE=$(set_grade_$(1)) SDC_FILE=$(firstword $(set_sdc_$(1))) SIGNOFF_MODE=$(2) SDC_OUT=$$@ \
 	  $$(PNR_RUN) -log $(HANDOFF_WORK)/$(1)_$(2).log flow/write_handoff.tcl > /dev/null || { rm -f $$@; exit 1; }
 endef
 $(foreach set,$(HANDOFF_ALL_SETS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rule,$(set),$(mode)))))

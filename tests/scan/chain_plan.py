@@ -7,7 +7,7 @@ import re
 import sys
 
 STITCH = re.compile(r"^scan stitch: chain (\d+), (\d+) flops$")
-SCAN_FLOP = re.compile(r"^\s*SDFHx\d+_ASAP7_75t_[LR]\s+(\S+)")
+SCAN_FLOP = re.compile(r"^\s*SDFHx\d+_ASAP7_75t_(?:L|R|SL)\s+(\S+)")
 
 # Chains that the slice passes through its partitions, by partition and local chain
 SLICE_THROUGH = {"meq_lane": [(lane * 4 + local, local) for lane in range(4) for local in range(4)],
