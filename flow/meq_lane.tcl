@@ -8,7 +8,7 @@
 
 # The base maps to LVT and RVT. The 1.5 GHz grade adds the kit's SLVT cells: synthesis takes SLVT twins
 # where the clock needs them, the leakiest twin counted 30% larger than its area (the kit's default, 4%,
-# gave the lane 43% SLVT; 30% gave it 8% and a smaller netlist than the base's, run S1). After that only a
+# gave the lane 43% SLVT; 30% gave it 8% and a smaller netlist than the base's, run H2). After that only a
 # threshold swap on paths that still fail may take SLVT (setup.tcl, setup_repair).
 set synth(vts) {LVT RVT}
 if {$grade eq "1500"} {
@@ -55,7 +55,7 @@ set pdn(m6_pitch)    5.4
 
 set place(density)   0.70
 # 1.5 GHz grade: after setup repair, the cells of paths that still fail may swap to SLVT. Repair free to
-# choose SLVT in any move took 45% of the lane's cells at placement and 47% after the tree (runs S2, S3).
+# choose SLVT in any move took 45% of the lane's cells at placement and 47% after the tree (runs H3, H4).
 if {$grade eq "1500"} {
     set place(slvt) 1
     set place(slvt_recover) 30
