@@ -73,7 +73,8 @@ listed below.
    ========== ==========================================================
    file       name in ``build/handoff/``
    level      ``meq_lane``, ``meq_corr`` or ``meq_slice``
-   revision   ``base`` or ``B``
+   revision   ``base``, ``B``, ``base ECO 1``, ``B ECO 1``, or
+              ``base at 1500`` for the 1.5 GHz grade
    corner     ``SS``, ``TT`` or ``FF`` for a timing view,
               ``all (one RC corner)`` for parasitics, ``all`` otherwise
    mode       ``func`` or ``shift`` for constraints, ``func`` for timing
@@ -178,7 +179,38 @@ bits 15:8 read 1. With the bits at 0 the block behaves as the base
 Every level carries spare-cell clusters for later changes of the same kind
 (Karri-MEQ Specification, section 9.1).
 
-7. Software
+7. Speed grades
+===============
+
+The slice comes in two speed grades (Karri-MEQ Specification, section 10). The
+base grade's sets are ``meq_lane``, ``meq_corr`` and ``meq_slice``, and revision
+B and ECO 1 exist at the base grade only. The 1.5 GHz grade's sets are
+``meq_lane_1500``, ``meq_corr_1500`` and ``meq_slice_1500``, with ``base at 1500``
+in the manifest's revision column. Their cells are still named ``meq_lane``,
+``meq_corr`` and ``meq_slice``, so one chip takes the views of one grade only.
+
+.. table:: Views by grade
+
+   ================= ===================== ==================================
+   Item              Base grade            1.5 GHz grade
+   ================= ===================== ==================================
+   Core clock        709 ps                666 ps
+   Sample, output    284 ps                267 ps
+   Transmit bus      320 ps                301 ps
+   Register port     4.0 ns, 2.0 ns a way  the same
+   Outline, pins     424.71 x 170.10 um    the same, pin for pin
+   Cell flavours     LVT, RVT              LVT, RVT, SLVT
+   Hand-off sets     meq_lane, meq_corr,   meq_lane_1500, meq_corr_1500,
+                     meq_slice, revision   meq_slice_1500
+                     B and ECO 1 tops
+   ================= ===================== ==================================
+
+The two grades have the same outline, and their pin files are identical at
+every level, so the chip floorplan need not change between them. The grade's GDS holds SLVT cells, whose layouts the kit's
+SLVT GDS supplies. The grade's timing views and constraints are those of the
+666 ps clock and are not to be mixed with the base's.
+
+8. Software
 ===========
 
 After reset the slice passes samples through zero taps, so it outputs zeros. Load

@@ -665,3 +665,105 @@ and read 0; a metal-only revision moves a bit's wire to its high tie. This is an
 RTL change after freeze: without it no metal-only change could say which revision
 software reads.
 
+
+10. Speed grades
+================
+
+The slice is built at two speed grades from the same RTL, ``N_TAPS``,
+testbench and vectors. The base grade runs the core clock at 709 ps (1.41 GHz)
+for the 135 GBd receiver. The 1.5 GHz grade runs it at 666 ps (1.502 GHz) for a
+144 GBd receiver, in which 24 slices at 4 symbols a clock need 1.5 GHz. The
+function, the cycle behaviour, the outline and the pins are the same at both
+grades; only the implementation differs. Revision B and ECO 1 are built at the
+base grade only. The grade's levels are named after it (``meq_lane_1500``,
+``meq_corr_1500``, ``meq_slice_1500``).
+
+10.1 Targets
+------------
+
+The targets of the two grades are listed below. Where the grade's column says
+"base", the target of the earlier sections holds unchanged.
+
+.. table:: Targets by grade
+
+   ============================= ======================= ===============================
+   Target                        Base grade              1.5 GHz grade
+   ============================= ======================= ===============================
+   Core clock                    709 ps                  666 ps, SS 0.63 V 100 C, 5% OCV
+   Setup and hold uncertainty    21 ps, 8 ps             base; hold also at FF
+   Samples, equalized output     284 ps                  267 ps
+   Transmit bus in and out       320 ps                  301 ps
+   Partition ports               450 ps                  423 ps
+   Register port                 250 MHz, 2.0 ns a way   base
+   Scan shift                    100 MHz                 base
+   Crossings and reset bound     709 ps                  666 ps
+   Pilot loop latency            at most 20 cycles       base
+   Training block to taps        at most 1,200 cycles    base
+   Throughput                    4 symbols a clock       base
+   Outline, pins, channels       sections 6 and 6.1      base
+   Routing layers                M1-M6, top M1-M7,       base
+                                 supply M8-M9
+   Utilization                   62% +- 2 points         base, with and without spares
+   Spare cells                   section 9.1             base
+   SLVT                          at most 32% a level     base (planned share below)
+   Static IR drop                1% a partition, 2% top  base
+   ============================= ======================= ===============================
+
+The sample, output and transmit budgets scale with the period, because the
+neighbours' share of each cycle shrinks with it. The partitions' port budget
+scales the same way, so that a top path keeps the same share of the cycle on
+each side of a partition pin. The register port, scan shift and their budgets
+do not follow the core clock. The same RTL gives 14 cycles of pilot loop and 562
+from training block to taps at both grades.
+
+10.2 Cell flavours
+------------------
+
+The base grade uses LVT and RVT cells only. The 1.5 GHz grade adds the kit's
+SLVT cells, which switch faster and leak several times more. Synthesis
+chooses SLVT only where the clock needs it, because the leakiest twin of a
+cell is priced 30% larger than its area. Every layout repair keeps to LVT and
+RVT. After setup repair, only the cells of the paths that still fail may swap
+to SLVT, and every SLVT cell that keeps 30 ps of setup slack then returns to
+LVT. The planned SLVT shares are listed below. The headroom is what later
+repairs, such as a metal-only change or a hold fix at integration, may spend
+before a level reaches the 32% limit.
+
+.. table:: Planned SLVT share of the 1.5 GHz grade
+
+   ========== ============== ==============
+   Level      Planned share  Headroom
+   ========== ============== ==============
+   meq_lane   15%            17 points
+   meq_corr   5%             27 points
+   meq_slice  5%             27 points
+   ========== ============== ==============
+
+Section 10.3 gives the shares measured at sign-off.
+
+10.3 Measured shares and power
+------------------------------
+
+The sign-off runs of both grades give the figures below (Karri-MEQ release
+records, runs W6 and W7). Power is that of the bench's workload at the grade's
+period at TT, as the sign-off command computes it. A top's power holds its
+partitions', and its leakage is its own cells'. The memories have typical-only
+views, so the correlator's and the top's figures are estimates.
+
+.. table:: Power, leakage, IR drop and SLVT share by grade
+
+   ========== ======= ========== ============== ========= ============ ========
+   Level      Grade   Power (mW) Leakage (mW)   Leakage   Static IR    SLVT
+                                                share     drop
+   ========== ======= ========== ============== ========= ============ ========
+   meq_lane   base    7.10       0.045          0.63%     0.25%        0%
+   meq_lane   1.5 GHz 7.14       0.097          1.36%     0.38%        10.74%
+   meq_corr   base    20.25      0.549          2.71%     0.86%        0%
+   meq_corr   1.5 GHz 21.42      0.558          2.61%     0.87%        0.75%
+   meq_slice  base    62.48      0.018 own      0.03%     1.29%        0%
+   meq_slice  1.5 GHz 64.83      0.020 own      0.03%     1.40%        0.08%
+   ========== ======= ========== ============== ========= ============ ========
+
+The whole slice leaks 0.75 mW at the base grade and 0.97 mW at the 1.5 GHz
+grade, 1.2% and 1.5% of its power. Every level stays well under its planned
+SLVT share, so nearly all of the 32% remains for later repairs.

@@ -89,6 +89,9 @@ C7    meq_slice route  11.6  0         51.0   0         18.2  0        0    15,4
 P1    meq_lane  route  6.4   0         --     --        11.0  0        0    44,402  63.4
 P1    meq_corr  route  16.9  0         --     --        12.8  0        0    46,060  62.6
 P1    meq_slice route  9.4   0         --     --        18.0  0        0    15,691  81.0
+H7    lane_1500 route  8.6   0         2.1    0         10.5  0        0    44,974  63.0
+H7    corr_1500 route  12.9  0         1.8    0         9.3   0        0    46,094  62.5
+H7    top_1500  route  8.7   0         -20.6  -35.2     18.1  9        0    15,918  81.1
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -205,3 +208,5 @@ The runs that decided something have a record of their own:
   sample fan-out.
 - ``drc_seeds.rst``: the rule deck on further windows of each final GDS.
 - ``eco_revb.rst``: runs E1 to E9, the revision B ECO of the top.
+- ``grade_1500.rst``: runs H1 to H7, the 1.5 GHz grade of every level, and
+  its sign-off W7.

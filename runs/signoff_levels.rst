@@ -287,3 +287,54 @@ cells (frozen failed; section 9 of ``eco_revb.rst``). A run of ECO 1 on
 revision B from run G14 failed the slew check at one pin, 323.6 ps against 320
 (``spare_39_ao22x1_1/A2``, a read-back AND 75 um from the inverter that drove
 it without a repeater); run G15 repeats that wire.
+
+8. Release run R3 of release 1.1
+================================
+
+Run R3 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=4`` on a
+clean clone of commit 6d8de6b, release 1.1, with an empty home folder and no
+other checkout beside it. It started from an empty build folder at 03:44 UTC
+and ended at 05:26 UTC (1 h 42 min) with exit 2, because five of the six
+sign-off runs failed. It rebuilt every level, revision B and ECO 1 on both tops,
+and their final DEFs equal those that W6 judged, byte for byte. The verdicts
+were::
+
+    meq_lane: SIGNOFF FAIL meq_lane (not signed off): 26 passed; failed: record
+    meq_corr: SIGNOFF PASS meq_corr: 28 passed
+    meq_slice: SIGNOFF FAIL meq_slice (not signed off): 27 passed; failed: levels, record
+    meq_slice_revb: SIGNOFF FAIL meq_slice_revb (not signed off): 28 passed; failed: levels, record
+    meq_slice_eco1: SIGNOFF FAIL meq_slice_eco1 (not signed off): 28 passed; failed: levels, record
+    meq_slice_revb_eco1: SIGNOFF FAIL meq_slice_revb_eco1 (not signed off): 28 passed; failed: levels, record
+
+Every failed item is of two kinds. The ``record`` check holds a run's figures
+to ``runs/signoff.csv`` as the release commit has it, and commit 6d8de6b still
+has release 1.0's figures (W5): W6 wrote its figures with ``--record`` after
+the release commit, and they were committed in 4f14ac7. The spare cells of
+release 1.1 moved two figures beyond the check's 2% tolerance, and ECO 1's two
+runs had no row at all::
+
+    meq_lane             fail wire_length_um: 2.3296e+05, recorded as 2.274e+05 (within 4.55e+03)
+    meq_slice            fail cell_area_um2: 2337.1, recorded as 2195.9 (within 43.9)
+    meq_slice_revb       fail cell_area_um2: 2337.3, recorded as 2196.7 (within 43.9)
+    meq_slice_eco1       error run: runs/signoff.csv has no row for meq_slice_eco1
+    meq_slice_revb_eco1  error run: runs/signoff.csv has no row for meq_slice_revb_eco1
+
+The ``levels`` check of each top fails because the lane's run says FAIL. No
+other check failed, and every measured figure equals W6's and the README's:
+setup +9.2, +10.0, +9.4, +24.0, +9.2 and +22.8 ps at SS and hold +11.1, +12.6
+and +17.8 ps at FF (the four tops alike), IR drop 0.25%, 0.86%, 1.29% and 1.30%,
+port skew 7.0, 18.2, 9.9 and 10.1 ps, power 7.10, 20.25, 62.48, 62.51, 62.50
+and 62.53 mW, pilot latency 14 and training 562 cycles at every run. The
+project's own checks all passed: the target checks of the base, revision B and
+both ECO 1 tops, flat timing (setup +6.5, +6.5, +6.5 and +2.7 ps at SS, hold
++7.4, +7.5, +7.4 and +7.6 ps at FF), the equivalence proofs of every level, of
+revision B and of ECO 1 with its compare points against the start (9,158, the
+17 patched ones differing), the scan shift and reset X simulations, revision
+B's ECO check and its bad inputs, its frozen list, ECO 1's configurations,
+bench and spare reports.
+
+Release 1.1 is therefore not signed off with the release bars as its commit
+stands: its measured results pass, but its record file lags its layouts. The
+release commit of a later release has to carry the record of the runs that
+judged it, so the record written by ``--record`` is committed before the
+release commit is named. The release bars were not run again on 4f14ac7.

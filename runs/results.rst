@@ -1,0 +1,252 @@
+.. ----------------------------------------------------------------------------
+.. results.rst    Targets against measured results, by release
+.. ----------------------------------------------------------------------------
+
+=======
+Results
+=======
+
+1. Base, revision B and ECO 1
+=============================
+
+Run P1 is the flow at commit bec4c5e, every level through route and GDS with
+spare cells (``runs/spares.rst``, ``runs/runs.rst``). W6 is the whole sign-off
+run of each level, of revision B, and of ECO 1 on both tops, on P1's layouts
+and the ECOs made from them (``runs/signoff_levels.rst``). X5 and K5 are the
+project's own flat timing and target checks (``runs/flat_timing.rst``,
+``runs/check_targets.rst``). E10 is revision B's ECO on P1's top
+(``runs/eco_revb.rst``) and G15 ECO 1 on both tops (``runs/eco1.rst``). The
+bench figures come from the sign-off bench. The correlator's figures, and the
+top's through the partitions' views, rest on a typical-only memory view with
+a 10% derate, so they are estimates.
+
+.. table:: Base design: targets and measured results
+
+   ============================== ===================== ====================================== ========
+   Target                         Specification         Measured                               Run
+   ============================== ===================== ====================================== ========
+   Core clock, SS 0.63 V 100 C    709 ps, 5% OCV        setup WNS +9.2 ps lane, +10.0 ps       W6
+                                                        corr, +9.4 ps top; TNS 0 at each
+   Flat timing, SS                709 ps                setup +6.5 ps, TNS 0                   X5
+   Hold, FF                       8 ps uncertainty      +11.1 ps lane, +12.6 ps corr,          W6
+                                                        +17.8 ps top; flat +7.4 ps, TNS 0      X5
+   Register port, scan shift      4 ns, 10 ns           met in both modes at every corner      W6
+   Throughput                     4 symbols per clock   4.000                                  W6
+   Pilot loop latency             at most 20 cycles     14                                     W6
+   Training block to taps         at most 1,200 cycles  562                                    W6
+   Partition utilization          62% +- 2 points       63.44% lane, 62.57% corr; without      K5
+                                                        spares 63.20% and 62.38%
+   Spare cells                    about 0.5% a          lane 17 clusters (0.50%), corr 20      P1
+                                  partition, 1% top;    (0.56%), top 41 (3.40%); farthest
+                                  every cell within     cell 22.8, 25.4 and 31.8 um from a
+                                  about 30 um           cluster
+   Metal revision                 ID bits 15:8, ties    8 kept tie pairs, reads 0              W6
+                                  of both polarities
+   Plain channels                 at most 12 um         5.36 to 5.42 um between partitions,    K5
+                                                        8.1 um strips
+   Outline (RTL freeze goal)      at most 10,100,       lane 10,084.8, corr 14,609.6,          W6
+                                  14,650 and 72,300     slice 72,243.2 um2 (424.71 x 170.10
+                                  um2, about 2.5:1      um, 2.50:1)
+   Placed cells                   about 320,000 in the  239,359 without taps and fill          K5
+                                  first plan            (4 x 44,402 lane, 46,060 corr,
+                                                        15,691 top); 254,658 with taps
+   SLVT share                     at most 32%           0% at every level                      K5
+   Routing layers                 M1-M6, top M1-M7,     M2-M6 in the partitions, M2-M7 and     K5
+                                  supply M8-M9          supply to M9 at the top
+   Static IR drop                 1% a partition, 2%    0.25% lane, 0.86% corr, 1.29% top      W6
+                                  top (3% in all)
+   Port skew                      5% or 30 ps           7.0 ps lane, 18.2 ps corr, 9.9 ps      W6
+                                                        top; flat spread 14.2 ps of 35.5       X5
+   Global-route overflow          -- (flow gate: none)  0 in each route stage; 15 edges in     P1
+                                                        the top's global-route stage and 1
+                                                        in the correlator's
+   Coverage                       90% lines, branches   100% and 100% at every level           W6
+   Sign-off                       SIGNOFF PASS          SIGNOFF PASS at all three levels       W6
+   ============================== ===================== ====================================== ========
+
+The placed cells are 75% of the first plan's 320,000. The cause is
+``N_TAPS`` = 8, the largest value allowed: at it a lane synthesizes to about
+42,000 cells against the 64,000 planned, and the top's own logic to about
+4,300 against 27,000 (``runs/sizing.rst``). The specification's level table
+keeps the planned sizes.
+
+The top's spare share is 3.4%, not about 1%. Its cells stand in channels 5.4
+to 16.2 um wide and about 1,700 um long in all; the share alone would give 8
+clusters and leave cells more than 80 um from one, and the specification puts
+the reach first (section 9.1, ``runs/spares.rst``).
+
+.. table:: Revision B: targets and measured results
+
+   ============================== ===================== ====================================== ========
+   Target                         Specification         Measured                               Run
+   ============================== ===================== ====================================== ========
+   ``eq_`` pins                   east half of the      130 pins on M5, 214.355 to 422.710 um  E10
+                                  north edge, in order  along the north edge in bus order
+   Sample and output budgets      355 ps                355 ps in both modes                   K5
+   Core clock, SS                 709 ps                setup WNS +24.0 ps, TNS 0              W6
+   Hold, FF                       8 ps uncertainty      +17.8 ps                               W6
+   Flat timing, SS and FF         709 ps                setup +6.5 ps, hold +7.5 ps, TNS 0     X5
+   Cells touched                  at most 3% a level    9 of 15,691 top cells (0.06%: 9        E10
+                                                        resized, 4 of them moved); 0 in the
+                                                        partitions
+   Equivalence                    proved                netlist equal to the RTL and to the    E10
+                                                        base netlist, exit 0 both
+   Pilot loop latency, training   20, 1,200 cycles      14, 562                                W6
+   Static IR drop                 2% top                1.30%                                  W6
+   Sign-off                       SIGNOFF PASS          SIGNOFF PASS, with the 4 moved cells   W6
+                                                        listed under the frozen exceptions
+   ============================== ===================== ====================================== ========
+
+Revision B's sign-off configuration gives the ``smp_`` and ``eq_`` ports
+entries of 0.355 ns. Its ``report.json`` names no entry that binds a port:
+the ``sdc`` items read only "holds at 3 corners". By the command's rule
+that the first matching entry binds and the locked limits come first, the
+locked 0.284 ns entry binds these ports in func, and the 0.355 ns entry in
+shift. The project's target check (``make check-targets-revb``) therefore
+holds revision B's constraints to 355 ps in both modes, and they carry no
+other delay on these ports.
+
+.. table:: ECO 1 on both tops: targets and measured results
+
+   ============================== ===================== ====================== ====================== ========
+   Target                         Specification         Base top               Revision B top         Run
+   ============================== ===================== ====================== ====================== ========
+   Cells added, removed, moved,   none                  0; 34 spares used      0; the same 34 spares  G15
+   resized
+   Layers kept                    fill, M8 and M9       M8, V7, V8, M9 and     the same               G15
+                                                        every cell kept
+   Masks remade                   the fewest            13: M1-M7, V1-V6       13: M1-M7, V1-V6       G15
+   Core clock, SS                 709 ps, TNS 0         +9.2 ps, TNS 0         +22.8 ps, TNS 0        W6
+   Hold, FF                       8 ps uncertainty      +17.8 ps               +17.8 ps               W6
+   Flat timing, SS / FF           709 ps                +6.5 / +7.4 ps, TNS 0  +2.7 / +7.6 ps, TNS 0  X5
+   Port budgets                   284 ps; 355 ps rev. B 284 ps                 355 ps                 K5
+   Static IR drop                 2% top                1.29%                  1.29%                  W6
+   Pilot loop latency, training   20, 1,200 cycles      14, 562                14, 562                W6
+   Equivalence                    patched RTL; start    = patched RTL, exit 0; the same                G15
+                                  outside the cones     only the 17 patched
+                                                        points differ from the
+                                                        start
+   Sign-off                       SIGNOFF PASS          SIGNOFF PASS, 30       SIGNOFF PASS, 30       W6
+   ============================== ===================== ====================== ====================== ========
+
+2. The 1.5 GHz grade
+====================
+
+The grade's levels were built by run H7 and signed off by W7; K7 and X7 are
+its target check and flat timing (``grade_1500.rst``). Targets that the grade
+shares with the base are held at the same values.
+
+.. table:: 1.5 GHz grade: targets and measured results
+
+   ============================== ===================== ====================================== ========
+   Target                         Specification         Measured                               Run
+   ============================== ===================== ====================================== ========
+   Core clock, SS 0.63 V 100 C    666 ps, 5% OCV        setup WNS +13.0 ps lane, +15.4 ps      W7
+                                                        corr, +13.0 ps top; TNS 0 at each
+   Flat timing, SS                666 ps                setup +8.5 ps, TNS 0                   X7
+   Hold, FF                       8 ps uncertainty      +10.4 ps lane, +8.8 ps corr, +17.9 ps  W7
+                                                        top; flat +9.3 ps, TNS 0               X7
+   Samples, output, transmit      267, 267, 301 ps      267 ps in both modes (checked), 301    K7
+                                                        ps in the constraints
+   Register port, scan shift      4 ns, 10 ns           met in both modes at every corner      W7
+   Pilot loop, training           20, 1,200 cycles      14, 562                                W7
+   Throughput                     4 symbols per clock   4.000                                  W7
+   Partition utilization          62% +- 2 points       63.01% lane, 62.52% corr; without      K7
+                                                        spares 62.77% and 62.34%
+   SLVT share                     at most 32%           10.74% lane, 0.75% corr, 0.08% top     K7
+   Outline, pins, channels        the base's            same outline; pin files identical at   K7
+                                                        every level; channels 5.36 to 5.42 um
+   Static IR drop                 1% a partition, 2%    0.38% lane, 0.87% corr, 1.40% top      W7
+                                  top
+   Power, leakage (TT)            none set              7.14 / 0.097, 21.42 / 0.558, 64.83 /   W7
+                                                        0.020 mW (top with its partitions)
+   Placed cells                   --                    241,908 without taps and fill          K7
+   Equivalence to RTL             proved                exit 0 at every level                  H7
+   Sign-off                       SIGNOFF PASS          SIGNOFF PASS at all three levels       W7
+   ============================== ===================== ====================================== ========
+
+3. Open items and weaknesses
+============================
+
+Release 1.1's commit, 6d8de6b, does not pass the release bars: run R3 on a
+clean clone of it rebuilt every layout as W6 judged it and passed every
+measured check, but failed the ``record`` check, because the release commit
+still held release 1.0's ``runs/signoff.csv`` (``signoff_levels.rst``, section
+8). The release bars were not run on release 1.2's commit: the nine whole runs
+take about three hours. W7 ran the grade's three runs with ``--record`` on the
+layouts that the test command rebuilds, and W6 the base's six.
+
+``signoff/pending`` holds five rows, and none is a sign-off check. At the base,
+the top's global-route stage leaves 15 edges one track over the reserve in the
+south channel, all with free tracks, and the correlator's one edge (usage 16
+of 18) since the spare clusters; in both the route stage's own global route has
+none and detailed routing is clean. At the 1.5 GHz grade, the top's
+global-route stage reads -20.6 ps with ideal clocks at ``u_port_core.result[0]``
+and leaves 4 edges over the reserve, and its route stage leaves 9 edges one or
+two tracks over, all with free tracks and a clean detailed route. The flow gate
+lists them as open.
+
+Weaknesses that the runs show and that stay:
+
+- ECO 1 remakes 13 masks (M1 to M7, V1 to V6). The router does not keep a
+  rerouted net to its guides' layers, and a lower top layer routes anew every
+  net above it (``runs/eco1.rst``, section 4).
+- ECO 1's four hold registers are spare scan flops whose scan muxes serve as
+  the enable muxes, so they are on no scan chain.
+- The top's spares near the register block were too few for the nearest
+  choice; ECO 1 takes some from 30 to 40 um away, with two repeaters. The top's
+  spare share is 3.4% (section 1).
+- ECO 1's bench now exercises a training commit on held lanes, ``lms_hold``
+  changed within a frame and register-port resets with the holds set, each
+  caught on a mutant of the patched RTL (``eco1.rst``). It does not test a
+  hold write that lands between back-to-back updates, a CTRL write within a
+  frame that also changes ``train_en`` or ``lms_en``, a port reset within a
+  CTRL write, or a core reset with lanes held. Its gate-level runs are without
+  delays. The W6 runs of ECO 1 ran the bench before these cases were added.
+- The router's extraction reads the top's paths a few ps faster than
+  sign-off's; the top's repair keeps 8 ps of setup and 18 ps of hold in hand
+  for it, margins measured, not derived. The hand-off SPEF is the router's, one
+  RC corner for all three.
+- Flat hold at FF is +7.4 to +7.6 ps, at the top's input registers, and flat
+  setup on ECO 1 of revision B is +2.7 ps at ``eq_data[13]``; flat timing counts
+  port budgets from the mean arrival of all registers.
+- The DRC deck judges a sample of the windows (``runs/drc_seeds.rst`` for the
+  sampling on release 1.0's layouts; run P1's were judged with the default
+  seed only).
+- The kit has no LVS deck. Sign-off traced metal and vias to the cells' pins;
+  no device was extracted.
+- The memories have typical-only views; every figure through them is an
+  estimate.
+- The lane's and the correlator's rtl checks rest part of their compare
+  points on 20,000 random cycles (about 1,560 of 10,317 and 1,160 of 15,740).
+- Mutants that survive are listed with their reasons in ``runs/mutants.rst``.
+- The partitions' port budgets are still read at load in their own flow,
+  without wires; their sign-off runs pass.
+- Revision B's and ECO 1's views keep the cell name ``meq_slice``.
+
+What was run for release 1.2: the release-bar run R3 of release 1.1 on a
+clean clone (section 3 above); the grade's first timing H1 and runs H2 to H7;
+the three whole sign-off runs W7, each ending in SIGNOFF PASS, with their
+figures recorded; the grade's target check K7, flat timing X7, equivalence
+proofs, scan shift and reset X simulations, floorplan and early constraint
+checks; the base's six final DEFs rebuilt at commit 3a065af and compared by
+hash with R3's; ECO 1's bench with its new cases on both RTLs, its mutants and
+both routed netlists; and the test command on a clean clone of the release
+commit (``grade_1500.rst``, section 7). Not run: the release bars on release
+1.2, and the base's sign-off again, since its layouts did not change.
+
+What was run for release 1.1: the flow of every level (run P1), revision B's
+ECO (E10) and ECO 1 on both tops (G15); the six whole sign-off runs W6 (lane,
+correlator, top, revision B, and ECO 1 on both tops), one at a time, each
+ending in SIGNOFF PASS, with their figures recorded in ``runs/signoff.csv``; the
+target check and flat timing of every revision; the equivalence proofs of every
+level, of revision B and of ECO 1 (against the patched RTL and against the
+start); the scan shift and reset X simulations; revision B's ECO check, its
+bad inputs and its frozen list; ECO 1's bench on both RTLs and its spare
+reports; ``make handoff`` (63 files); and the test command on a clean clone of
+the release commit (33 steps passed, 0 failed, exit 0). Not run: ``make signoff`` with the release bars on a clean
+clone, as run R2 did for release 1.0. The six runs take over two hours and did
+not fit the time left after W6; W6 ran them without the release bars on the
+same layouts, which rebuild from the release commit. Not run either: an LVS
+deck (the kit has none), the DRC deck on unsampled windows, and timing at more
+than the kit's one RC corner.
