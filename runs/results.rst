@@ -129,6 +129,18 @@ other delay on these ports.
    Sign-off                       SIGNOFF PASS          SIGNOFF PASS, 30       SIGNOFF PASS, 30       W6
    ============================== ===================== ====================== ====================== ========
 
+The final layouts of revision B's top, the lane and the correlator of run P1
+are drawn below (``make pictures pictures-revb``).
+
+.. image:: ../doc/images/meq_slice_revb_final.png
+   :width: 600
+
+.. image:: ../doc/images/meq_lane_final.png
+   :width: 140
+
+.. image:: ../doc/images/meq_corr_final.png
+   :width: 200
+
 2. The 1.5 GHz grade
 ====================
 
