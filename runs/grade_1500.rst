@@ -264,3 +264,19 @@ signed off again.
   needed and not tried: the threshold swap closed every level.
 - The grade keeps the base's weaknesses: typical-only memory views, one RC
   corner, the DRC deck's sampled windows, no LVS deck.
+
+7. Test command and hand-off
+============================
+
+The test command on a clean clone of commit ebf6af5, release 1.2, with an
+empty home folder, ran from 06:10 to 06:39 UTC (29 min 19 s) and passed 45 steps
+of 45, the grade's 13 among them, with exit 0. Its nine final DEFs equal those
+that W6 and W7 judged, byte for byte: the base's six as listed in section 5, and
+the grade's::
+
+    meq_lane_1500   59c19456d237c2e5af4fe6824515b9df23670aa15a4fec0fce871291e1659e34
+    meq_corr_1500   31c13a8da5a96017f794c03fb2236a9e6fecb4651cd7c70b68d54990307d029f
+    meq_slice_1500  f49f52caea49fbbfa234351f77370845b5f348c2e9696865a1b3384ad2cde036
+
+``make handoff`` in that clone wrote 93 files, the grade's 30 among them, with
+the manifest naming commit ebf6af5 without changes.
