@@ -114,6 +114,8 @@ content of its inputs changes.
    ============================ ===================================================
 
 ``doc/integration.rst`` says how chip integration uses the hand-off views.
+Note that ``make -n signoff`` runs the sign-off command: its recipe calls make,
+and make carries out such a recipe even when asked only to print it.
 
 The test command is ``bash .ci/run``. It checks the model and the vectors, runs
 the sign-off command's lock, design, bench, coverage and mutants checks at every

@@ -338,3 +338,18 @@ stands: its measured results pass, but its record file lags its layouts. The
 release commit of a later release has to carry the record of the runs that
 judged it, so the record written by ``--record`` is committed before the
 release commit is named. The release bars were not run again on 4f14ac7.
+
+9. Partial run R4 on release 1.2's layouts
+==========================================
+
+Run R4 is ``make signoff`` without the release bars in the clean clone of the
+release 1.2 test run, at commit 3c582d6 (documents only after ebf6af5). It was
+started by ``make -n signoff``, which runs the recipe because the recipe calls
+make, and it was stopped during the top's run, so it signs nothing off. Its
+two finished runs judged the layouts that the test command had rebuilt::
+
+    meq_lane: SIGNOFF PASS meq_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    meq_corr: SIGNOFF PASS meq_corr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Their ``record`` checks passed against the W6 figures that release 1.2's
+commit holds, the check that failed in R3 on release 1.1's commit.
