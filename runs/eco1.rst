@@ -53,66 +53,98 @@ specification, folded into existing runs (the bench may hold twelve runs):
   pilots. CTRL still reads 0x1A after the first and after the frame, lanes 1
   and 2 keep their taps and lanes 0 and 3 track.
 
+Four more cases were added later to reset_core, commit_phase and reset_transfer
+(section 2.5).
+
 The vector generator checks each new case on the model before it writes the
 vectors: the held lanes' taps stay and the others move, and a slice without
 the behaviour (the write within the frame left out, the commit skipped in the
 held lanes, the hold bits masked) would differ in both the tap reads and the
 output components of the lanes concerned, by 126 to 326 outputs per lane.
 
-The patched interface now says what it had left open: CTRL may be written
-within a frame when only ``lms_hold`` changes, and each update of a lane is
-then applied or dropped as a whole by the bits in force when it is written. It
-also says that a register port reset leaves the hold bits and the held lanes as
-they are, which its section on that reset already implied, and the patched
-specification that a held lane keeps the taps a commit loads. The model gained
-the hold and the revision, and its own test the CTRL truth table and held-lane
-cases (``model/test_meq_model.py`` in the patch).
+The patched interface now says what it had left open. CTRL may be written
+within a frame, and each update of a lane is applied or dropped as a whole by
+the bits in force when it is written (section 2.5 gives the rest). A register
+port reset leaves the hold bits and the held lanes as they are, which its
+section on that reset already implied, and the patched specification says that
+a held lane keeps the taps a commit loads. The model gained the hold and the
+revision, and its own test the CTRL truth table and held-lane cases
+(``model/test_meq_model.py`` in the patch).
 
 2.2 Patched and base RTL
 ------------------------
 
-``make eco1-bench`` runs the five changed runs on the patched RTL, where each
+``make eco1-bench`` runs the six changed runs on the patched RTL, where each
 passes, and on the base's RTL, where each must fail. On the base RTL they fail
 first at::
 
-    registers     MISMATCH port op 0 (kind 2 addr 000) at cycle 33: read 4d510008, allowed 4d510108
-    offsets       MISMATCH port op 71 (kind 2 addr 001) at cycle 3912: read 00000002, allowed 00000006
-    commit_phase  MISMATCH port op 420 (kind 2 addr 001) at cycle 5055: read 00000003, allowed 00000017
-    reset_core    MISMATCH port op 262 (kind 2 addr 000) at cycle 1278: read 4d510008, allowed 4d510108
-    reset_port    MISMATCH port op 262 (kind 2 addr 000) at cycle 957: read 4d510008, allowed 4d510108
+    registers      MISMATCH port op 0 (kind 2 addr 000) at cycle 33: read 4d510008, allowed 4d510108
+    offsets        MISMATCH port op 71 (kind 2 addr 001) at cycle 3912: read 00000002, allowed 00000006
+    commit_phase   MISMATCH port op 420 (kind 2 addr 001) at cycle 5055: read 00000003, allowed 00000017
+    reset_core     MISMATCH port op 262 (kind 2 addr 000) at cycle 1278: read 4d510008, allowed 4d510108
+    reset_port     MISMATCH port op 262 (kind 2 addr 000) at cycle 957: read 4d510008, allowed 4d510108
+    reset_transfer MISMATCH port op 104 (kind 2 addr 000) at cycle 271: read 4d510008, allowed 4d510108
 
 In offsets each lane's first tap mismatch falls inside its own hold step (lane
 0 at op 72, 1 at op 149, 2 at op 226, 3 at op 303). In reset_port the first
 mismatch of the new case is the CTRL read after the quiet-time reset, op 438
 at cycle 1908 (read 00000002, allowed 0000001a). The bench reports 20
 mismatches of each kind, so later ones show only in its per-lane and
-per-component counts. The five runs took 4.1 s on both RTLs together.
+per-component counts. The six runs took 6.4 s on both RTLs together, and each
+run took 0.4 to 0.7 s on the patched RTL.
 
 All twelve runs pass on the patched RTL in the simulator with the vectors of
-this record. Before the new cases they also passed in Verilator, where they
-took 13.5 s against 15.3 s before the change; Verilator was not run again.
+this record, and on both routed ECO netlists (section 2.4). Before the new
+cases they also passed in Verilator, where they took 13.5 s against 15.3 s
+before the change; Verilator was not run again.
 
 2.3 Mutants
 -----------
 
 ``make eco1-bench-mutants`` copies the patched RTL once for each mutant in
-``eco/eco1_mutants``, applies the mutant and runs the five runs on it. The run
+``eco/eco1_mutants``, applies the mutant and runs the six runs on it. The run
 named for the mutant must fail with a mismatch, the other runs may pass or fail
-with one, and the unbroken copy must pass all five; a run that ends with
+with one, and the unbroken copy must pass all six. A run that ends with
 neither its pass line nor a mismatch fails the target.
+
+The mutants and the runs that must catch them are listed below. The last four
+belong to the cases of section 2.5.
 
 .. table:: Mutants of the patched RTL
 
-   ================= ============================================= ============
-   Mutant            Behaviour broken                              Run
-   ================= ============================================= ============
-   commit_skips_held a held lane ignores a training commit         commit_phase
-   hold_at_marker    a lane takes ``lms_hold`` only at a marker    offsets
-   hold_port_reset   a register port reset clears ``lms_hold``     reset_port
-   ================= ============================================= ============
+   ======================== ================================================= ==============
+   Mutant                   Behaviour broken                                  Run
+   ======================== ================================================= ==============
+   commit_skips_held        a held lane ignores a training commit             commit_phase
+   hold_at_marker           a lane takes ``lms_hold`` only at a marker        offsets
+   hold_port_reset          a register port reset clears ``lms_hold``         reset_port
+   ctrl_write_drops_updates no lane takes an update for 24 cycles after a     reset_core
+                            CTRL write
+   lms_en_at_marker         a lane takes ``lms_en`` only at a marker          commit_phase
+   hold_cut_write           a register port reset that cuts a CTRL access     reset_transfer
+                            clears ``lms_hold``
+   hold_core_reset          a core reset leaves ``lms_hold`` as it was        reset_core
+   ======================== ================================================= ==============
 
-Each mutant fails its own run and passes the other four. The first
-mismatches are::
+Every mutant fails its own run with a mismatch. The outcome of every run on
+every mutant is given below (M for a mismatch, P for the pass line).
+
+.. table:: Runs of the ECO 1 bench on the mutants
+
+   ======================== ========= ======= ============ ========== ========== ==============
+   Mutant                   registers offsets commit_phase reset_core reset_port reset_transfer
+   ======================== ========= ======= ============ ========== ========== ==============
+   unbroken                 P         P       P            P          P          P
+   commit_skips_held        P         P       M            M          P          P
+   hold_at_marker           P         M       M            M          P          P
+   hold_port_reset          P         P       P            P          M          M
+   ctrl_write_drops_updates P         P       P            M          P          P
+   lms_en_at_marker         P         P       M            M          M          P
+   hold_cut_write           P         P       P            P          P          M
+   hold_core_reset          M         P       P            M          P          P
+   ======================== ========= ======= ============ ========== ========== ==============
+
+The first mismatches of the first three in their own runs are::
 
     commit_skips_held  MISMATCH cycle 5618: eq_valid 1 eq_frame 0 eq_data dedfe911d8f107f705edd9e5ee0fe7f3, expected 1 0 dedfe911deed0af705edd9e5e80decef
     hold_at_marker     MISMATCH cycle 6573: eq_valid 1 eq_frame 0 eq_data 04f5f844c19af04fb1255445d6ee5337, expected 1 0 02f4f845c29bef4fb1255445d6ed5337
@@ -123,47 +155,172 @@ of the frame that holds them (cycle 5612), and lanes 1 and 3 after the next
 frame's commit. With hold_at_marker, lanes 0, 2 and 3 first differ after the
 first write within the frame (its window is cycles 6372 to 6522), and lane 1
 at cycle 6893, after the second. With hold_port_reset, the CTRL read after the
-quiet-time register port reset fails first; lanes 1 and 2 then differ in 23
-tap reads each and in their outputs from cycle 2181. The target took 7.3 s. It
-failed as it must with the reset mutant paired with registers, which passes on
-it, and with a mutant that does not compile.
+quiet-time register port reset fails first. Lanes 1 and 2 then differ in 23
+tap reads each and in their outputs from cycle 2181. The new cases of section
+2.5 catch the first three as well where their runs touch the same behaviour.
+The target took 22.7 s with seven mutants. With three it had failed as it must
+with the reset mutant paired with registers, which passes on it, and with a
+mutant that does not compile.
 
 2.4 Gate level
 --------------
 
-``make eco1-bench-gates`` runs the five runs on the routed netlists of both ECO
+``make eco1-bench-gates`` runs the six runs on the routed netlists of both ECO
 tops, each linked with the routed lane and correlator netlists, on the kit's
 cell models without timing (``ECO1_NETLIST_DIR`` names the build that holds
 the netlists). A run that does not start or ends without its pass line fails
 the target. Times are wall-clock with 4 threads and include the build.
 
+The runs and their times are listed below.
+
 .. table:: Gate-level runs of the ECO 1 bench
 
-   ============ ============================= ===================================
-   Run          meq_slice_eco1                meq_slice_revb_eco1
-   ============ ============================= ===================================
-   registers    BENCH PASS, 4.0 s             BENCH PASS, 2.5 s
-   offsets      BENCH PASS, 2.7 s             BENCH PASS, 2.9 s
-   commit_phase BENCH PASS, 5.2 s             BENCH PASS, 4.3 s
-   reset_core   BENCH PASS, 2.7 s             BENCH PASS, 4.1 s
-   reset_port   BENCH PASS, 4.2 s             BENCH PASS, 3.2 s
-   ============ ============================= ===================================
+   ============== ============================= ===================================
+   Run            meq_slice_eco1                meq_slice_revb_eco1
+   ============== ============================= ===================================
+   registers      BENCH PASS, 4.5 s             BENCH PASS, 3.9 s
+   offsets        BENCH PASS, 3.9 s             BENCH PASS, 2.8 s
+   commit_phase   BENCH PASS, 4.9 s             BENCH PASS, 5.4 s
+   reset_core     BENCH PASS, 4.0 s             BENCH PASS, 3.9 s
+   reset_port     BENCH PASS, 2.8 s             BENCH PASS, 4.1 s
+   reset_transfer BENCH PASS, 1.9 s             BENCH PASS, 1.9 s
+   ============== ============================= ===================================
 
-The target took 35.8 s, and 35.2 s and 49.5 s in two earlier runs. With the base top's
-netlist in place of the ECO's it failed commit_phase, and with a folder without
-netlists it stopped at the first missing one.
+The target took 44.2 s (55.5 s in a second run), against 35.2 to 49.5 s with
+five runs. With the base
+top's netlist in place of the ECO's it had failed commit_phase, and with a
+folder without netlists it stopped at the first missing one. The other six
+runs of the bench (workload, markers, corr_lags, seq_wait, races and counters)
+also pass on both netlists with the patched testbench, in 2.0 s (seq_wait) to
+21.9 s (counters) each.
 
-2.5 Not tested
+2.5 Four further cases
+----------------------
+
+Four cases that the first bench left open were added to existing runs, so the
+bench still holds twelve runs. reset_transfer joins the ECO's runs. The
+patched interface had been silent or restrictive on each of them, so its text
+now states what a user would expect, and the bench checks that text. The model
+already behaved so, since it reads ``train_en`` at markers and ``lms_en`` with
+``lms_hold`` when an update is written. Its own test gained a frame with two
+CTRL writes (``check_ctrl_in_frame``), which failed as it must on a copy of the
+model that read the enables at the product stage.
+
+The cases, their runs and their mutants are listed below, with the section of
+the patched interface that each case checks.
+
+.. table:: Cases added to the ECO 1 bench
+
+   ============== ======================== ================================================
+   Run            Mutant                   Case (interface section)
+   ============== ======================== ================================================
+   reset_core     ctrl_write_drops_updates hold write among back-to-back updates (4.3)
+   commit_phase   lms_en_at_marker         CTRL write within a frame that changes
+                                           ``train_en`` and ``lms_en`` (4.3)
+   reset_transfer hold_cut_write           register port reset during a CTRL write (5.3)
+   reset_core     hold_core_reset          core reset with lanes held (5.2)
+   ============== ======================== ================================================
+
+Hold write among back-to-back updates. A frame of 780 beats runs with training
+and LMS on and lane 1 held, with no gaps. At beat 610, after its commit, CTRL
+is written to hold lane 2 instead, while every lane writes an update each 8
+cycles. The vector generator models the write before each of the 12 updates in
+its window and after the last, and writes the 13 outcomes for the cycles in
+which they differ (2747 to 2905). The testbench keeps, for each output
+component, the outcomes that it has matched in every cycle so far. The four
+components must share an outcome, and that outcome must keep the old bits for
+updates before the request and use the new ones from 4 cycles after the
+acknowledge. The core reset after the frame's last beat ends the differences.
+On the patched RTL the request rose at cycle 2739 and the acknowledge at 2767,
+five outcomes were in time, and lanes 1 and 2 both took the new bits from the
+update at edge 2757::
+
+    free write 0: request at cycle 2739, acknowledge at 2767, in time 0000001f
+    free write 0: outcomes left per component 00001fff 00000004 00000004 00001fff
+
+Lanes 0 and 3, held in neither state, have one outcome, so a lost update shows
+in them. Two changed copies of the RTL were run once to see the two shared
+checks fail: with lane 2 taking its bit 16 cycles late the lanes took the write
+from different updates, and with every bit 40 cycles late the outcome left
+(outcome 7) fell outside the request and acknowledge.
+
+CTRL write within a frame. Three frames of 452, 700 and 400 beats start with
+CTRL 0x06 (LMS on, lane 0 held). In a gap of 180 idle cycles after pilot 12 of
+the first frame CTRL is written 0x11 (training on, LMS off, lane 2 held), and
+during the second frame's training block 0x22 (training off, LMS on, lane 3
+held). No update is written while either write may land. The generator checks
+that the taps stand still from the first write to the second, that the first
+frame starts no pass and the second frame's block is committed, and that lane 3
+keeps the committed taps while the others track. BLOCKS and COMMITS read 12.
+A slice that missed the change of ``lms_en`` would differ in 638 to 842 outputs
+of each lane concerned.
+
+Register port reset during a CTRL write. Sixteen trials write CTRL 0x16 and then
+0x29, or the reverse. The two values differ in all six bits and hold two lanes
+each. ``rp_rst_n`` falls at rp_clk cycle 0 to 11 of the second write's transfer
+with the request dropped, and at cycles 0, 2, 4 and 6 with it held high through
+the reset. CTRL must then read the old or the new value. A last cut write of
+0x26 keeps its request high, so it is taken again after the reset and its
+value is known, and its holds (lanes 0 and 3) apply through a frame of 30
+pilots with LMS on. On the RTL and both netlists every trial that raised its
+request read the new value, because the request reaches the core side before
+the reset leaves its synchronizer. The lost outcome is allowed but was not
+seen.
+
+Core reset with lanes held. The reset that ends the first case falls with lane
+2 held, LMS on and updates in flight. CTRL then reads 0 and every tap reads 0.
+CTRL 0x27 (training and LMS on, lanes 0 and 3 held) is written next, and in
+the following frame of 700 beats the commit loads every lane, lanes 0 and 3
+keep those taps and lanes 1 and 2 track, as in the model.
+
+On the base RTL each of the three runs fails before its new case, at the
+mismatches of section 2.2. Within the new cases the base RTL fails at the
+first CTRL read of each (0x0B in reset_core, 0x06 in commit_phase) and at
+every trial of reset_transfer. The first mismatches of the new mutants in
+their own runs are::
+
+    ctrl_write_drops_updates  MISMATCH cycle 2763: component 0 of eq_data f00ff32d follows no outcome of free write 0
+    lms_en_at_marker          MISMATCH cycle 7787: eq_valid 1 eq_frame 0 eq_data fed5d3011ef6110122fae5dd01f400f1, expected 1 0 fed5d3011ef6110121fae5de00f501f1
+    hold_cut_write            MISMATCH port op 116 (kind 5 addr 001) at cycle 603: after reset 1 at transfer cycle 1 (hold 0) read 00000002, allowed 00000029 00000016
+    hold_core_reset           MISMATCH port op 403 (kind 2 addr 001) at cycle 2123: read 0000003c, allowed 00000000
+
+With ctrl_write_drops_updates, components 0 and 3 differ in 139 and 135
+outputs, and lanes 1 and 2 are left on different outcomes. With
+lms_en_at_marker, the first frame keeps tracking after the write at cycles
+7598 to 7748. It also fails the older parts of reset_core and reset_port,
+where CTRL is written just after a marker. hold_cut_write fails the three
+trials with the reset at cycles 1 to 3, in which the request is still open
+when the reset reaches the core. hold_core_reset fails the earlier CTRL read
+of reset_core first and the new case's read after the reset next (op 417,
+read 00000010). Its bits have no reset at all, so registers sees them unknown.
+Note that a hold bit that survives a core reset shows only in the CTRL
+readback, because ``lms_en`` is 0 after the reset and the next CTRL write sets
+all four bits.
+
+The run times of two runs of each target are listed below. ``make eco1-src``
+takes longer than the 20 s it took before, because the generator models the
+write among updates 13 times.
+
+.. table:: Run times with the four cases
+
+   ============================ ========= ========== ==========================
+   Target                       First run Second run Runs
+   ============================ ========= ========== ==========================
+   ``make eco1-src``            27.1 s    34.5 s     12 vector sets
+   ``make eco1-bench``          6.4 s     6.4 s      6 runs on 2 RTLs
+   ``make eco1-bench-mutants``  22.7 s    25.8 s     6 runs on 8 copies
+   ``make eco1-bench-gates``    44.2 s    55.5 s     6 runs on 2 netlists
+   ============================ ========= ========== ==========================
+
+2.6 Not tested
 --------------
 
-- A hold write that lands while updates are written back to back: which update
-  first follows it is free, and the bench places its writes between updates.
-- A write within a frame that changes ``train_en`` or ``lms_en`` as well, which
-  the interface does not allow.
-- A register port reset in the middle of a CTRL write that changes the hold
-  bits (reset_transfer does this for MU only).
-- A core reset while lanes are held with LMS on, and the lanes tracking again
-  after it.
+- A CTRL write lost to a register port reset. The slice performs every cut
+  write that the bench makes, so the lost outcome is accepted but never seen.
+- A core reset during a CTRL write (reset_transfer does this for MU only).
+- The interface's exact bound on the write among updates. The testbench takes
+  the request and the acknowledge at the ``clk`` edge after they rise, so its
+  bound may be one cycle off.
 - The netlists with timing: the gate-level runs are zero-delay, and the mutants
   are of the RTL only.
 
