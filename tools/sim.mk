@@ -118,7 +118,7 @@ xcheck: xcheck-rtl xcheck-netlist
 
 # The patched bench (its copy's testbench and vectors) on the patched RTL, where its changed runs must
 # pass, and on the base's RTL, where each of them must fail: that is what shows the new checks see the change.
-ECO1_BENCH_RUNS  := registers offsets commit_phase reset_core reset_port
+ECO1_BENCH_RUNS  := registers offsets commit_phase reset_core reset_port reset_transfer
 ECO1_BENCH_FILES  = tb/models/ICGx1_ASAP7_75t_L.v tb/models/TIEHIx1_ASAP7_75t_L.v tb/models/TIELOx1_ASAP7_75t_L.v \
                     $(MEMORY_MODELS)
 ECO1_BENCH_TB     = $(ECO1_SRC)/tb/meq_tb_port.sv $(ECO1_SRC)/tb/meq_slice_tb.sv
@@ -127,10 +127,12 @@ eco1-bench: $(ECO1_SRC)/patched.stamp
 	mkdir -p $(SIM_DIR)/eco1
 	for run in $(ECO1_BENCH_RUNS); do \
 	  log=$(SIM_DIR)/eco1/patched_$$run.log; \
+	  start=$$(date +%s.%N); \
 	  $(SIM_RUN) $(ECO1_BENCH_FILES) $(ECO1_RTL_FILES) $(ECO1_BENCH_TB) --top meq_slice_tb \
 	    +test=$$run +cases=$(ECO1_SRC)/tests/cases > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{ printf "%.1f", $$2 - $$1 }'); \
 	  tail -n 1 $$log | grep -q '^BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
-	  echo "patched RTL, $$run: $$(tail -n 1 $$log)"; \
+	  echo "patched RTL, $$run: $$(tail -n 1 $$log) in $$seconds s"; \
 	  log=$(SIM_DIR)/eco1/base_$$run.log; \
 	  if $(SIM_RUN) $(ECO1_BENCH_FILES) $(RTL_FILES) $(ECO1_BENCH_TB) --top meq_slice_tb \
 	       +test=$$run +cases=$(ECO1_SRC)/tests/cases > $$log 2>&1; then \
@@ -153,12 +155,18 @@ eco1_verdict = if tail -n 1 $(1) | grep -q '^BENCH PASS'; then verdict=pass; \
 
 # Each mutant breaks one behaviour of the change, and the run beside it must fail on it with a mismatch.
 # Its other runs may pass or fail with a mismatch. The unbroken copy must pass every run.
-ECO1_MUTANTS                      := commit_skips_held hold_at_marker hold_port_reset
-ECO1_MUTANT_RUN_commit_skips_held := commit_phase
-ECO1_MUTANT_RUN_hold_at_marker    := offsets
-ECO1_MUTANT_RUN_hold_port_reset   := reset_port
-ECO1_MUTANT_DIR                    = $(SIM_DIR)/eco1/mutants
-ECO1_MUTANT_PATCHES                = $(foreach mutant,$(ECO1_MUTANTS),eco/eco1_mutants/$(mutant).patch)
+ECO1_MUTANTS                             := commit_skips_held hold_at_marker hold_port_reset \
+                                            ctrl_write_drops_updates lms_en_at_marker hold_cut_write \
+                                            hold_core_reset
+ECO1_MUTANT_RUN_commit_skips_held        := commit_phase
+ECO1_MUTANT_RUN_hold_at_marker           := offsets
+ECO1_MUTANT_RUN_hold_port_reset          := reset_port
+ECO1_MUTANT_RUN_ctrl_write_drops_updates := reset_core
+ECO1_MUTANT_RUN_lms_en_at_marker         := commit_phase
+ECO1_MUTANT_RUN_hold_cut_write           := reset_transfer
+ECO1_MUTANT_RUN_hold_core_reset          := reset_core
+ECO1_MUTANT_DIR                           = $(SIM_DIR)/eco1/mutants
+ECO1_MUTANT_PATCHES                       = $(foreach mutant,$(ECO1_MUTANTS),eco/eco1_mutants/$(mutant).patch)
 
 eco1-bench-mutants: $(ECO1_SRC)/patched.stamp $(ECO1_MUTANT_PATCHES)
 	rm -rf $(ECO1_MUTANT_DIR)
