@@ -40,7 +40,8 @@ SS_LIBS     = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_
                                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MEMORY_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
-FLOW_COMMON = flow/setup.tcl tools/tools.mk $(sort $(wildcard tools/hooks/*.tcl))
+# The power report's hook feeds no layout stage, so it stays out of the stages' inputs.
+FLOW_COMMON = flow/setup.tcl tools/tools.mk $(sort $(filter-out tools/hooks/power_profile.tcl,$(wildcard tools/hooks/*.tcl)))
 GDS_FILES   = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 # A grade's levels may hold SLVT cells.
 SLVT_GDS    = $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -345,6 +346,10 @@ include tools/equiv.mk
 
 # Scan shift and reset X simulations
 include tools/sim.mk
+
+# Workload power of the layouts at TT
+include tools/power.mk
+
 include eco.mk
 include eco_checks.mk
 include handoff.mk

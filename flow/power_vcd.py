@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# power_vcd.py    Port dump of a level and its macros' activity
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+DIRECTION = re.compile(r'^\s*(input|output|inout)\b(.*)$')
+KEYWORDS = {'logic', 'wire', 'reg', 'signed', 'unsigned', 'var', 'bit'}
+
+
+def fail(text):
+    sys.exit(f'power_vcd: {text}')
+
+
+# ============================================================================
+# Ports of a module
+# ============================================================================
+
+def declared_names(text):
+    text = re.sub(r'\[[^\]]*\]', ' ', text)
+    return [word for word in text.replace(',', ' ').replace(';', ' ').split()
+            if word not in KEYWORDS and re.fullmatch(r'[A-Za-z_]\w*', word)]
+
+
+def module_ports(path):
+    """Direction and name of each port, from an ANSI or a plain port list"""
+    module = re.sub(r'\.s?v$', '', path.split('/')[-1])
+    with open(path) as handle:
+        text = re.sub(r'//[^\n]*', '', handle.read())
+    start = re.search(r'\bmodule\s+' + re.escape(module) + r'\b', text)
+    if not start:
+        fail(f'no module {module} in {path}')
+    end = text.find(');', start.end())
+    body_end = text.find('endmodule', end)
+    header = text[start.end():end]
+
+    ports = []
+    for line in header.splitlines():
+        match = DIRECTION.match(line)
+        if match:
+            ports += [(match.group(1), name) for name in declared_names(match.group(2))]
+    if ports:
+        return module, ports
+
+    # Plain list: the directions are declared in the body.
+    listed = declared_names(header[header.find('(') + 1:])
+    for line in text[end:body_end].splitlines():
+        match = DIRECTION.match(line)
+        if match:
+            ports += [(match.group(1), name) for name in declared_names(match.group(2)) if name in listed]
+    return module, ports
+
+
+# ============================================================================
+# Dump module
+# ============================================================================
+
+def write_dump(args):
+    module, ports = module_ports(args.level)
+    if 'clk' not in [name for _, name in ports]:
+        fail(f'{module} has no clk among {len(ports)} ports')
+    signals = [f'{args.scope}.{name}' for _, name in ports]
+    notes = [f'{module} at {args.scope}: {len(ports)} ports']
+
+    for macro in args.macro:
+        instance, _, path = macro.partition('=')
+        macro_module, macro_ports = module_ports(path)
+        outputs = [name for direction, name in macro_ports if direction == 'output']
+        if not outputs:
+            fail(f'{macro_module} of {instance} has no outputs')
+        signals += [f'{args.scope}.{instance}.{name}' for name in outputs]
+        notes.append(f'{macro_module} at {instance}: {len(outputs)} outputs')
+
+    listing = ',\n'.join(f'      {signal}' for signal in signals)
+    with open(args.out, 'w') as handle:
+        handle.write('// ' + '\n// '.join(notes) + '\n')
+        handle.write('module power_port_dump;\n  initial begin\n')
+        handle.write(f'    $dumpfile("{args.vcd}");\n')
+        handle.write(f'    $dumpvars(0,\n{listing});\n')
+        handle.write('  end\nendmodule\n')
+    for note in notes:
+        print(f'power_vcd: {note}')
+
+
+# ============================================================================
+# Activity of the macros' outputs
+# ============================================================================
+
+class Bit:
+    __slots__ = ('value', 'since', 'toggles', 'high', 'known')
+
+    def __init__(self):
+        self.value = None
+        self.since = 0
+        self.toggles = 0
+        self.high = 0
+        self.known = 0
+
+    def move(self, value, time):
+        if self.value is not None:
+            self.known += time - self.since
+            if self.value == '1':
+                self.high += time - self.since
+        # An unknown value (a memory read while disabled) holds the last known one.
+        if value in '01':
+            if self.value is not None and value != self.value:
+                self.toggles += 1
+            self.value = value
+        self.since = time
+
+
+def bit_names(name, bounds):
+    if not bounds:
+        return [name]
+    match = re.fullmatch(r'\[(\d+):(\d+)\]', bounds)
+    if not match:
+        return [f'{name}{bounds}']
+    msb, lsb = int(match.group(1)), int(match.group(2))
+    step = -1 if msb >= lsb else 1
+    return [f'{name}[{index}]' for index in range(msb, lsb + step, step)]
+
+
+def read_activity(path, scope):
+    level = scope.split('.')
+    stack = []
+    signals = {}
+    bits = {}
+    time = 0
+    scale = 1.0
+    in_timescale = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            head = words[0]
+            if head == '$timescale' or in_timescale:
+                text = ' '.join(words).replace('$timescale', '').replace('$end', '').strip()
+                in_timescale = '$end' not in words
+                match = re.fullmatch(r'(\d+)\s*(s|ms|us|ns|ps|fs)', text)
+                if match:
+                    scale = int(match.group(1)) * {'s': 1e9, 'ms': 1e6, 'us': 1e3, 'ns': 1.0,
+                                                   'ps': 1e-3, 'fs': 1e-6}[match.group(2)]
+                continue
+            if head == '$scope':
+                stack.append(words[2])
+            elif head == '$upscope':
+                stack.pop()
+            elif head == '$var':
+                if stack[:len(level)] != level or len(stack) == len(level):
+                    continue
+                instance = '.'.join(stack[len(level):])
+                bounds = words[5] if words[5] != '$end' else ''
+                names = bit_names(words[4], bounds)
+                entry = [(f'{instance}/{name}', Bit()) for name in names]
+                for pin, bit in entry:
+                    bits[pin] = bit
+                signals.setdefault(words[3], []).append([bit for _, bit in entry])
+            elif head[0] == '#':
+                time = int(head[1:])
+            elif head[0] in 'bB':
+                for vector in signals.get(words[1], ()):
+                    value = head[1:].lower()
+                    pad = value[0] if value[0] in 'xz' else '0'
+                    value = value.rjust(len(vector), pad)[-len(vector):]
+                    for bit, level_value in zip(vector, value):
+                        bit.move(level_value, time)
+            elif head[0] in '01xXzZ':
+                for vector in signals.get(head[1:], ()):
+                    vector[0].move(head[0].lower(), time)
+    for bit in bits.values():
+        bit.move('x', time)
+    return bits, time * scale
+
+
+def write_activity(args):
+    bits, span_ns = read_activity(args.vcd, args.scope)
+    if args.macro and not bits:
+        fail(f'no macro outputs under {args.scope} in {args.vcd}')
+    cycles = span_ns / args.period
+    with open(args.out, 'w') as handle:
+        handle.write(f'set workload_ns {span_ns:.3f}\n\n')
+        handle.write(f'# {len(bits)} macro output pins, transitions per {args.period} ns cycle and duty\n')
+        handle.write('set macro_activity {\n')
+        for pin, bit in bits.items():
+            duty = bit.high / bit.known if bit.known else 0.0
+            handle.write(f'  {{{pin}}} {{{bit.toggles / cycles:.6f} {duty:.6f}}}\n')
+        handle.write('}\n')
+    print(f'power_vcd: {len(bits)} macro output pins over {span_ns:.3f} ns')
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest='command', required=True)
+
+    dump = commands.add_parser('dump')
+    dump.add_argument('--level', required=True, help='source of the level module')
+    dump.add_argument('--scope', required=True)
+    dump.add_argument('--macro', action='append', default=[], help='INSTANCE=SOURCE of a macro model')
+    dump.add_argument('--vcd', required=True)
+    dump.add_argument('--out', required=True)
+
+    activity = commands.add_parser('activity')
+    activity.add_argument('--vcd', required=True)
+    activity.add_argument('--scope', required=True)
+    activity.add_argument('--period', type=float, required=True, help='clk period in ns')
+    activity.add_argument('--macro', action='store_true', help='the level holds macros')
+    activity.add_argument('--out', required=True)
+
+    args = parser.parse_args()
+    if args.command == 'dump':
+        write_dump(args)
+    else:
+        write_activity(args)
+
+
+if __name__ == '__main__':
+    main()
