@@ -54,6 +54,12 @@ endef
 
 $(foreach level,$(ALL_LEVELS),$(eval $(call power_workload,$(level))))
 
+# The layout stages price the power of the first 2,048 cycles from the first valid beat, since the run
+# starts with a long stretch of register accesses and placement reads 2,048 cycles at most.
+$(BUILD)/%/workload/window.vcd: $(BUILD)/%/workload/ports.vcd flow/power_vcd.py
+	$(PYTHON_EXE) flow/power_vcd.py window --vcd $< --scope $(POWER_SCOPE_$(call design_of,$*)) --start smp_valid \
+	  --cycles 2048 --period $(call power_period,$*) --out $@
+
 # ============================================================================
 # Power report
 # ============================================================================
