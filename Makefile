@@ -40,8 +40,10 @@ SS_LIBS     = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_
                                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MEMORY_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
-# The power report's hook feeds no layout stage, so it stays out of the stages' inputs.
-FLOW_COMMON = flow/setup.tcl tools/tools.mk $(sort $(filter-out tools/hooks/power_profile.tcl,$(wildcard tools/hooks/*.tcl)))
+# The power hooks stay out of the stages' common inputs: the report's feeds no stage, and the price of power
+# counts only where a grade's stages read its workload window.
+POWER_HOOKS = tools/hooks/power_profile.tcl tools/hooks/power_test.tcl
+FLOW_COMMON = flow/setup.tcl tools/tools.mk $(sort $(filter-out $(POWER_HOOKS),$(wildcard tools/hooks/*.tcl)))
 GDS_FILES   = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 # A grade's levels may hold SLVT cells.
 SLVT_GDS    = $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -58,15 +60,17 @@ $(eval $(call top_views,))
 $(foreach grade,$(GRADES),$(eval $(call top_views,_$(grade))))
 
 level_sdc        = constraints/$(call design_of,$(1)).sdc constraints/grades.tcl
+# A grade's placement, tree and route stages may price the power of the workload's first 2,048 valid cycles.
+power_test       = $(if $(call grade_of,$(1)),$(BUILD)/$(1)/workload/window.vcd tools/hooks/power_test.tcl)
 level_settings   = flow/$(call design_of,$(1)).tcl
 
 inputs_synth     = $(RTL_FILES) $(call level_sdc,$(1)) $(call level_settings,$(1)) $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_FILES_$(1))
 inputs_floorplan = $(BUILD)/$(1)/1_synth.v $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
 inputs_pdn       = $(BUILD)/$(1)/2_floorplan.odb $(call level_settings,$(1)) flow/pdn.tcl $(FLOW_COMMON)
-inputs_place     = $(BUILD)/$(1)/3_pdn.odb $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/reports.tcl $(FLOW_COMMON)
+inputs_place     = $(BUILD)/$(1)/3_pdn.odb $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_walk.tcl flow/reports.tcl $(FLOW_COMMON) $(call power_test,$(1))
 inputs_groute    = $(BUILD)/$(1)/4_place.odb $(call level_settings,$(1)) flow/groute.tcl flow/reports.tcl $(FLOW_COMMON)
-inputs_cts       = $(BUILD)/$(1)/4_place.odb $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/cts.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
-inputs_route     = $(BUILD)/$(1)/6_cts.odb $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
+inputs_cts       = $(BUILD)/$(1)/4_place.odb $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/cts.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1)) $(call power_test,$(1))
+inputs_route     = $(BUILD)/$(1)/6_cts.odb $(call level_sdc,$(1)) $(call level_settings,$(1)) flow/route.tcl flow/scenes.tcl flow/reports.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1)) $(call power_test,$(1))
 inputs_final     = $(BUILD)/$(1)/7_route.odb flow/final.tcl flow/merge_gds.py $(call gds_files,$(1)) $(FLOW_COMMON) $(BLOCK_FILES_$(1)) $(BLOCK_GDS_$(1))
 inputs_abstract  = $(BUILD)/$(1)/6_final.odb $(call level_sdc,$(1)) flow/abstract.tcl $(FLOW_COMMON) $(BLOCK_FILES_$(1))
 
@@ -83,10 +87,10 @@ output_abstract  = $(call design_of,$(1)).lef
 previous_synth     = $(BLOCK_FILES_$(1))
 previous_floorplan = $(BUILD)/$(1)/1_synth.v $(BLOCK_FILES_$(1))
 previous_pdn       = $(BUILD)/$(1)/2_floorplan.odb
-previous_place     = $(BUILD)/$(1)/3_pdn.odb
+previous_place     = $(BUILD)/$(1)/3_pdn.odb $(firstword $(call power_test,$(1)))
 previous_groute    = $(BUILD)/$(1)/4_place.odb
-previous_cts       = $(BUILD)/$(1)/4_place.odb
-previous_route     = $(BUILD)/$(1)/6_cts.odb
+previous_cts       = $(BUILD)/$(1)/4_place.odb $(firstword $(call power_test,$(1)))
+previous_route     = $(BUILD)/$(1)/6_cts.odb $(firstword $(call power_test,$(1)))
 previous_final     = $(BUILD)/$(1)/7_route.odb $(BLOCK_GDS_$(1))
 previous_abstract  = $(BUILD)/$(1)/6_final.gds
 
@@ -102,7 +106,8 @@ define hash_inputs
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-PNR_ENV = DESIGN=$(call design_of,$(1)) BUILD_DIR=$(BUILD)/$(1) MEQ_GRADE=$(call grade_of,$(1)) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))"
+PNR_ENV = DESIGN=$(call design_of,$(1)) BUILD_DIR=$(BUILD)/$(1) MEQ_GRADE=$(call grade_of,$(1)) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" \
+          POWER_TEST_VCD=$(BUILD)/$(1)/workload/window.vcd POWER_TEST_SCOPE=$(subst .,/,$(POWER_SCOPE_$(call design_of,$(1))))
 
 # ============================================================================
 # Stage recipes
@@ -332,13 +337,32 @@ signoff: final abstract eco eco1 $(foreach level,$(GRADE_LEVELS),final-$(level) 
 	for grade in $(GRADES); do $(MAKE) -k GRADE=$$grade $(GRADE_CHECKS) || status=1; done; \
 	exit $$status
 
+# One speed grade alone (GRADE=1500): its three levels through sign-off, then its own checks.
+signoff-grade: $(foreach level,$(LEVELS),final-$(level) abstract-$(level))
+	@test -n "$(GRADE)" || { echo "signoff-grade: name the grade, as in GRADE=1500"; exit 1; }
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	for run in $(LEVELS); do \
+	  signoff run signoff/$$run.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$run \
+	    > $(BUILD)/signoff/$$run.log 2>&1 || status=1; \
+	  echo "$$run: $$(tail -n 1 $(BUILD)/signoff/$$run.log)"; \
+	done; \
+	$(MAKE) -k GRADE=$(GRADE) $(GRADE_CHECKS) || status=1; \
+	exit $$status
+
+# Hashes of the base's final DEFs: the taped-out base, revision B and ECO 1 on both tops
+BASE_DEFS := $(foreach level,$(BASE_LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1,$(BUILD)/$(level)/6_final.def)
+
+base-hashes: final eco eco1
+	sha256sum $(BASE_DEFS)
+
 grade-configs:
 	$(PYTHON_EXE) flow/grade_configs.py --check
 
 .PHONY: grade-configs
 
 FORCE:
-.PHONY: FORCE $(STAGES) $(BACK_END) abstract check-floorplan check-targets flat-timing signoff
+.PHONY: FORCE $(STAGES) $(BACK_END) abstract check-floorplan check-targets flat-timing signoff signoff-grade base-hashes
 
 # Equivalence of each level's last netlist with its RTL
 include eco1.mk

@@ -7,6 +7,7 @@ source $flow_dir/reports.tcl
 source $flow_dir/scenes.tcl
 
 load_scenes $build_dir/4_place.odb
+if {[info exists place(area_per_power)]} { source $hooks_dir/power_test.tcl }
 set block [ord::get_db_block]
 
 # Scan flops may change size, though no new one may come in.
@@ -104,7 +105,7 @@ setup_repair cts -repair_tns 100
 # Setup repair leaves knots of rebuffered nets that overflow global routes by a track; annealing for room
 # undoes most of them before hold buffers come in.
 improve_placement
-repair_timing -hold -hold_margin $cts(hold_margin)
+hold_repair -hold_margin $cts(hold_margin)
 detailed_placement
 
 # Hold buffers and legalizing move registers away from their leaves; the tree is evened out again at its

@@ -71,6 +71,10 @@ set place(density)   0.65
 if {$grade eq "1500"} {
     set place(slvt) 1
     set place(slvt_recover) 30
+    # Placement and repair price the workload's power at par with area (run L4), and cells with 50 ps of
+    # slack or more take smaller drives (setup.tcl, recover_size).
+    set place(area_per_power) 1
+    set place(size_recover) 50
 }
 
 # Spare cells: about 0.5% of the partition's standard cells (spares.tcl)
@@ -95,6 +99,9 @@ set cts(hold_margin) 8
 if {$grade eq "1500"} {
     set cts(slvt) 1
     set cts(slvt_recover) 30
+    set cts(size_recover) 40
+    # Hold repair may use the kit's delay cells, several times a buffer's delay for its power (run L1).
+    set cts(hold_cells)   {HB?xp67_ASAP7_75t_L HB?xp67_ASAP7_75t_R}
 }
 
 # ============================================================================
@@ -109,4 +116,5 @@ set route(adjustment)    0.25
 if {$grade eq "1500"} {
     set route(slvt) 1
     set route(slvt_recover) 30
+    set route(size_recover) 30
 }

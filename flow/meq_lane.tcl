@@ -59,6 +59,8 @@ set place(density)   0.70
 if {$grade eq "1500"} {
     set place(slvt) 1
     set place(slvt_recover) 30
+    # Placement and repair price the workload's power at par with area (run L4: -0.24 mW a lane).
+    set place(area_per_power) 1
 }
 
 # Spare cells: about 0.5% of the partition's standard cells (spares.tcl)
@@ -83,6 +85,8 @@ set cts(hold_margin) 8
 if {$grade eq "1500"} {
     set cts(slvt) 1
     set cts(slvt_recover) 30
+    # Hold repair may use the kit's delay cells, several times a buffer's delay for its power (run L1).
+    set cts(hold_cells)   {HB?xp67_ASAP7_75t_L HB?xp67_ASAP7_75t_R}
 }
 
 # ============================================================================

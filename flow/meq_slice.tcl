@@ -91,6 +91,9 @@ set place(density)   0.60
 if {$grade eq "1500"} {
     set place(slvt) 1
     set place(slvt_recover) 80
+    # Cells with 80 ps of slack or more take smaller drives, the transmit flops and inverters first (run L1).
+    # Not on global routes, whose estimate of the channel wires misled it there (run L1).
+    set place(size_recover) 80
 }
 
 # Routed channel wires carry about a third more capacitance than the placement estimate, which cost the
@@ -133,6 +136,9 @@ set cts(hold_margin) 8
 if {$grade eq "1500"} {
     set cts(slvt) 1
     set cts(slvt_recover) 30
+    set cts(size_recover) 40
+    # Hold repair may use the kit's delay cells, several times a buffer's delay for its power (run L1).
+    set cts(hold_cells)   {HB?xp67_ASAP7_75t_L HB?xp67_ASAP7_75t_R}
 }
 
 # ============================================================================

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/reports.tcl
 
 load_stage $build_dir/3_pdn.odb
+if {[info exists place(area_per_power)]} { source $hooks_dir/power_test.tcl }
 set_dont_use $repair_dont_use
 
 # ============================================================================

@@ -193,6 +193,79 @@ def write_activity(args):
 
 
 # ============================================================================
+# Window of a dump
+# ============================================================================
+
+def write_window(args):
+    """The dump from the first rise of a port on, for a number of clock cycles, starting at time 0"""
+    with open(args.vcd) as handle:
+        lines = handle.read().splitlines()
+    header_end = next((index for index, line in enumerate(lines) if line.startswith('$enddefinitions')), None)
+    if header_end is None:
+        fail(f'no end of definitions in {args.vcd}')
+    scale = None
+    codes = {}
+    stack = []
+    for line in lines[:header_end]:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == '$timescale':
+            match = re.search(r'(\d+)\s*(ns|ps|fs)', ' '.join(words))
+            if match:
+                scale = int(match.group(1)) * {'ns': 1000, 'ps': 1, 'fs': 0.001}[match.group(2)]
+        elif words[0] == '$scope':
+            stack.append(words[2])
+        elif words[0] == '$upscope':
+            stack.pop()
+        elif words[0] == '$var' and '.'.join(stack) == args.scope and words[4] == args.start:
+            codes[words[3]] = True
+    if scale is None:
+        fail(f'no timescale in {args.vcd}')
+    if not codes:
+        fail(f'no port {args.start} under {args.scope} in {args.vcd}')
+
+    length = args.cycles * args.period * 1000 / scale
+    values = {}
+    start = None
+    body = []
+    time = 0
+    for line in lines[header_end + 1:]:
+        words = line.split()
+        if not words or words[0] in ('$dumpvars', '$end'):
+            continue
+        if words[0][0] == '#':
+            time = int(words[0][1:])
+            if start is not None and time - start > length:
+                break
+            if start is not None:
+                body.append(f'#{time - start}')
+            continue
+        if words[0][0] in 'bBrR':
+            code, value = words[1], words[0]
+        else:
+            code, value = words[0][1:], words[0][0]
+        if start is None:
+            if code in codes and value == '1':
+                start = time
+                body.append('#0')
+            else:
+                values[code] = value
+                continue
+        body.append(line)
+    if start is None:
+        fail(f'{args.start} never rises in {args.vcd}')
+    with open(args.out, 'w') as handle:
+        handle.write('\n'.join(lines[:header_end + 1]) + '\n')
+        handle.write('#0\n$dumpvars\n')
+        for code, value in values.items():
+            handle.write(f'{value} {code}\n' if len(value) > 1 else f'{value}{code}\n')
+        handle.write('$end\n')
+        handle.write('\n'.join(body[1:]) + '\n')
+    print(f'power_vcd: {args.cycles} cycles from {start * scale / 1000:.3f} ns, the first rise of {args.start}')
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 
@@ -214,9 +287,19 @@ def main():
     activity.add_argument('--macro', action='store_true', help='the level holds macros')
     activity.add_argument('--out', required=True)
 
+    window = commands.add_parser('window')
+    window.add_argument('--vcd', required=True)
+    window.add_argument('--scope', required=True)
+    window.add_argument('--start', required=True, help='port whose first rise starts the window')
+    window.add_argument('--cycles', type=int, required=True)
+    window.add_argument('--period', type=float, required=True, help='clk period in ns')
+    window.add_argument('--out', required=True)
+
     args = parser.parse_args()
     if args.command == 'dump':
         write_dump(args)
+    elif args.command == 'window':
+        write_window(args)
     else:
         write_activity(args)
 

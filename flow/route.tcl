@@ -8,6 +8,7 @@ source $flow_dir/scenes.tcl
 
 set ::clock_tree_built 1
 load_scenes $build_dir/6_cts.odb
+if {[info exists place(area_per_power)]} { source $hooks_dir/power_test.tcl }
 set_dont_use [lsearch -all -inline -not $repair_dont_use SDF*]
 
 # ============================================================================
@@ -57,7 +58,7 @@ if {[info exists route(setup_on_global_routes)] && $route(setup_on_global_routes
 } else {
     setup_repair route -repair_tns 100
 }
-repair_timing -hold -hold_margin $cts(hold_margin)
+hold_repair -hold_margin $cts(hold_margin)
 
 # The scan enable is constant in both modes, so repair sees no edge on it, but
 # sign-off holds its pins to the slew limit: every buffer of its tree is made
@@ -110,7 +111,9 @@ if {[info exists route(pad_held_nets)] && $route(pad_held_nets)} {
     if {[llength $held_nets]} { unset_dont_touch [get_nets $held_nets] }
     puts "route: [llength $held_nets] held nets open to hold repair"
 }
+if {[info exists cts(hold_cells)]} { unset_dont_use $cts(hold_cells) }
 source $hooks_dir/route_repair.tcl
+if {[info exists cts(hold_cells)]} { set_dont_use $cts(hold_cells) }
 
 # SLVT cells that the routed timing leaves with slack to spare go back to LVT, whose cells share their
 # layout, so no wire changes.

@@ -116,7 +116,14 @@ proc stage_allows_slvt {stage} {
 
 proc setup_repair {stage args} {
     repair_timing -setup {*}$args
-    if {![stage_allows_slvt $stage]} return
+    if {![stage_allows_slvt $stage]} {
+        upvar #0 $stage settings
+        if {[info exists settings(size_recover)]} {
+            recover_size $settings(size_recover)
+            repair_design
+        }
+        return
+    }
     unset_dont_use $::slvt_cells
     set status [catch {
         repair_timing -setup -sequence vt_swap {*}$args
@@ -130,7 +137,11 @@ proc setup_repair {stage args} {
         }
     } result options]
     set_dont_use $::slvt_cells
-    return -options $options $result
+    if {$status} { return -options $options $result }
+    if {[info exists settings(size_recover)]} {
+        recover_size $settings(size_recover)
+        repair_design
+    }
 }
 
 proc cell_setup_slack {cell} {
@@ -157,4 +168,116 @@ proc recover_slvt {keep} {
         incr swapped
     }
     puts "recover_slvt: $swapped of [llength $cells] SLVT cells back to LVT, with $keep ps or more of setup slack"
+}
+
+# ============================================================================
+# Power recovery
+# ============================================================================
+
+# Drive strengths of one function and flavour, smallest first. Clock inverters count as inverters, since
+# repair takes them for long data wires too.
+proc size_family {name} {
+    if {![regexp {^([A-Za-z0-9]+?)x(\d+)f?_ASAP7_75t_(L|R|SL)$} $name -> stem drive vt]} { return "" }
+    if {$stem eq "CKINVDC"} { set stem INV }
+    list $stem $vt
+}
+
+proc size_twins {} {
+    set twins [dict create]
+    foreach lib_cell [get_lib_cells */*_ASAP7_75t_*] {
+        if {[get_property $lib_cell dont_use]} continue
+        set name [get_name $lib_cell]
+        set family [size_family $name]
+        if {$family eq ""} continue
+        dict lappend twins $family [list $name [get_property $lib_cell area]]
+    }
+    dict map {family cells} $twins { lsort -real -index 1 [lsort -unique $cells] }
+}
+
+# Slowest edge at a cell's outputs and at the pins that they drive
+proc cell_output_slew {cell} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set pins [list $pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == input"] }
+        foreach load $pins {
+            set slew [get_property $load slew_max]
+            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
+
+# Partition pins and ports keep the edges that their limits ask for, which are sharper than size_slew.
+proc drives_block_or_port {inst} {
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Cells whose outputs have at least this much setup slack, in ps, take the smallest drive of their function
+# and flavour that keeps it, the most slack first. No edge at its outputs or their loads may grow past
+# size_slew, in ps, or past its own if that is slower already, so that repair_design need not buffer them.
+# Buffers keep their drives: on repeater chains a smaller one only brought more repeaters (run L5).
+set size_slew 190
+proc recover_size {keep} {
+    set block [ord::get_db_block]
+    set twins [size_twins]
+    set entries {}
+    foreach cell [get_cells *] {
+        set name [get_name $cell]
+        if {[string match clkbuf* $name]} continue
+        set ref [get_property $cell ref_name]
+        set family [size_family $ref]
+        if {$family eq "" || ![dict exists $twins $family] || [lindex $family 0] eq "BUF"} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [drives_block_or_port $inst]} continue
+        set slack [cell_setup_slack $cell]
+        if {$slack eq "Inf" || $slack < $keep} continue
+        lappend entries [list $cell $slack $ref]
+    }
+    set resized 0
+    foreach entry [lsort -real -decreasing -index 1 $entries] {
+        lassign $entry cell slack ref
+        set area [get_property [lindex [get_lib_cells */$ref] 0] area]
+        set smaller {}
+        foreach twin [dict get $twins [size_family $ref]] {
+            lassign $twin twin_name twin_area
+            if {$twin_area < $area} { lappend smaller $twin_name }
+        }
+        if {![llength $smaller] || [cell_setup_slack $cell] < $keep} continue
+        set slew_limit [expr {max([cell_output_slew $cell], $::size_slew)}]
+        set kept $ref
+        foreach twin $smaller {
+            replace_cell $cell $twin
+            if {[cell_setup_slack $cell] >= $keep && [cell_output_slew $cell] <= $slew_limit} {
+                set kept $twin
+                break
+            }
+        }
+        if {$kept ne [get_property $cell ref_name]} { replace_cell $cell $kept }
+        if {$kept ne $ref} { incr resized }
+    }
+    puts "recover_size: $resized of [llength $entries] cells smaller, with $keep ps or more of setup slack"
+}
+
+# Where a level names them, hold repair may also use the kit's delay cells, which give several times a
+# buffer's delay for its power.
+proc hold_repair {args} {
+    if {![info exists ::cts(hold_cells)]} {
+        repair_timing -hold {*}$args
+        return
+    }
+    unset_dont_use $::cts(hold_cells)
+    set status [catch { repair_timing -hold {*}$args } result options]
+    set_dont_use $::cts(hold_cells)
+    return -options $options $result
 }
