@@ -85,6 +85,13 @@ content of its inputs changes.
                                 project's own checks of all;
                                 ``SIGNOFF_FLAGS=--release`` applies the release
                                 bars
+   ``make signoff-grade``       with ``GRADE=1500``, the grade's three levels
+                                through the sign-off command, then its own
+                                checks
+   ``make base-hashes``         SHA-256 of the base's six final DEFs (base,
+                                revision B and ECO 1 on both tops)
+   ``make power-STAGE-LEVEL``   workload power of a level at place, groute, cts
+                                or final, at TT, by group and by instance
    ``make flat-timing``         setup and hold through all levels at SS and FF;
                                 ``flat-timing-revb`` for revision B
    ``make check-targets``       targets of the final layouts; ``-revb`` and
@@ -114,8 +121,9 @@ content of its inputs changes.
    ============================ ===================================================
 
 ``doc/integration.rst`` says how chip integration uses the hand-off views.
-Note that ``make -n signoff`` runs the sign-off command: its recipe calls make,
-and make carries out such a recipe even when asked only to print it.
+Note that ``make -n signoff`` and ``make -n signoff-grade`` run the sign-off
+command: their recipes call make, and make carries out such a recipe even when
+asked only to print it.
 
 The test command is ``bash .ci/run``. It checks the model and the vectors, runs
 the sign-off command's lock, design, bench, coverage and mutants checks at every
