@@ -17,18 +17,18 @@ meq_corr,wire_length_um,261050
 meq_corr_1500,bench_pilot_latency_cycles,14
 meq_corr_1500,bench_symbols_per_cycle,4
 meq_corr_1500,bench_training_latency_cycles,562
-meq_corr_1500,cell_area_um2,6296.94
+meq_corr_1500,cell_area_um2,6178.33
 meq_corr_1500,core_area_um2,14085.3
 meq_corr_1500,die_area_um2,14609.6
 meq_corr_1500,excepted_endpoints,0
 meq_corr_1500,exceptions,2
-meq_corr_1500,hold_slack_ns,0.008789
+meq_corr_1500,hold_slack_ns,0.009762
 meq_corr_1500,period_ns,0.666
-meq_corr_1500,power_mw,21.4175
-meq_corr_1500,setup_slack_ns,0.015422
+meq_corr_1500,power_mw,21.1729
+meq_corr_1500,setup_slack_ns,0.01065
 meq_corr_1500,synth_cells,37069
 meq_corr_1500,timed_endpoints,21248
-meq_corr_1500,wire_length_um,275042
+meq_corr_1500,wire_length_um,267220
 meq_lane,bench_pilot_latency_cycles,14
 meq_lane,bench_symbols_per_cycle,4
 meq_lane,bench_training_latency_cycles,562
@@ -47,18 +47,18 @@ meq_lane,wire_length_um,232960
 meq_lane_1500,bench_pilot_latency_cycles,14
 meq_lane_1500,bench_symbols_per_cycle,4
 meq_lane_1500,bench_training_latency_cycles,562
-meq_lane_1500,cell_area_um2,6022.5
+meq_lane_1500,cell_area_um2,5862.28
 meq_lane_1500,core_area_um2,9629.36
 meq_lane_1500,die_area_um2,10084.8
 meq_lane_1500,excepted_endpoints,0
 meq_lane_1500,exceptions,2
-meq_lane_1500,hold_slack_ns,0.010374
+meq_lane_1500,hold_slack_ns,0.009007
 meq_lane_1500,period_ns,0.666
-meq_lane_1500,power_mw,7.13846
-meq_lane_1500,setup_slack_ns,0.012966
+meq_lane_1500,power_mw,6.80131
+meq_lane_1500,setup_slack_ns,0.008741
 meq_lane_1500,synth_cells,39241
 meq_lane_1500,timed_endpoints,13872
-meq_lane_1500,wire_length_um,224307
+meq_lane_1500,wire_length_um,223992
 meq_slice,bench_pilot_latency_cycles,14
 meq_slice,bench_symbols_per_cycle,4
 meq_slice,bench_training_latency_cycles,562
@@ -78,19 +78,19 @@ meq_slice,wire_length_um,280414
 meq_slice_1500,bench_pilot_latency_cycles,14
 meq_slice_1500,bench_symbols_per_cycle,4
 meq_slice_1500,bench_training_latency_cycles,562
-meq_slice_1500,cell_area_um2,2369.66
+meq_slice_1500,cell_area_um2,2144.53
 meq_slice_1500,core_area_um2,70963
 meq_slice_1500,die_area_um2,72243.2
 meq_slice_1500,excepted_endpoints,324
 meq_slice_1500,exceptions,8
-meq_slice_1500,hold_slack_ns,0.017874
+meq_slice_1500,hold_slack_ns,0.017992
 meq_slice_1500,max_delays_ns,0.666
 meq_slice_1500,period_ns,0.666
-meq_slice_1500,power_mw,64.8347
-meq_slice_1500,setup_slack_ns,0.012956
-meq_slice_1500,synth_cells,4252
+meq_slice_1500,power_mw,60.5891
+meq_slice_1500,setup_slack_ns,0.014393
+meq_slice_1500,synth_cells,4283
 meq_slice_1500,timed_endpoints,10870
-meq_slice_1500,wire_length_um,285582
+meq_slice_1500,wire_length_um,280398
 meq_slice_eco1,bench_pilot_latency_cycles,14
 meq_slice_eco1,bench_symbols_per_cycle,4
 meq_slice_eco1,bench_training_latency_cycles,562
