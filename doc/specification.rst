@@ -707,6 +707,8 @@ The targets of the two grades are listed below. Where the grade's column says
    Spare cells                   section 9.1             base
    SLVT                          at most 32% a level     base (planned share below)
    Static IR drop                1% a partition, 2% top  base
+   Workload power of the slice   none set                at most 59.6 mW, partitions
+                                                         included, at TT
    ============================= ======================= ===============================
 
 The sample, output and transmit budgets scale with the period, because the
@@ -741,11 +743,19 @@ before a level reaches the 32% limit.
 
 Section 10.3 gives the shares measured at sign-off.
 
+The 1.5 GHz grade's power goal keeps the slice within the base grade's supply
+and thermal envelope with margin: 59.6 mW is 8% below release 1.2's grade
+(64.83 mW) and 4.6% below the base grade (62.48 mW). Its layouts recover
+power with the same RTL. Cells with slack to spare take smaller drives, hold
+repair may use the kit's delay cells, and the partitions' placement and repair
+price the workload's power. The memories draw 1.345 pJ on every clock edge,
+enabled or not, which no layout changes.
+
 10.3 Measured shares and power
 ------------------------------
 
 The sign-off runs of both grades give the figures below (Karri-MEQ release
-records, runs W6 and W7). Power is that of the bench's workload at the grade's
+records, runs W6 and W8). Power is that of the bench's workload at the grade's
 period at TT, as the sign-off command computes it. A top's power holds its
 partitions', and its leakage is its own cells'. The memories have typical-only
 views, so the correlator's and the top's figures are estimates.
@@ -757,13 +767,16 @@ views, so the correlator's and the top's figures are estimates.
                                                 share     drop
    ========== ======= ========== ============== ========= ============ ========
    meq_lane   base    7.10       0.045          0.63%     0.25%        0%
-   meq_lane   1.5 GHz 7.14       0.097          1.36%     0.38%        10.74%
+   meq_lane   1.5 GHz 6.80       0.091          1.34%     0.32%        11.35%
    meq_corr   base    20.25      0.549          2.71%     0.86%        0%
-   meq_corr   1.5 GHz 21.42      0.558          2.61%     0.87%        0.75%
+   meq_corr   1.5 GHz 21.17      0.556          2.63%     0.91%        1.70%
    meq_slice  base    62.48      0.018 own      0.03%     1.29%        0%
-   meq_slice  1.5 GHz 64.83      0.020 own      0.03%     1.40%        0.08%
+   meq_slice  1.5 GHz 60.59      0.019 own      0.03%     1.24%        0.24%
    ========== ======= ========== ============== ========= ============ ========
 
-The whole slice leaks 0.75 mW at the base grade and 0.97 mW at the 1.5 GHz
-grade, 1.2% and 1.5% of its power. Every level stays well under its planned
-SLVT share, so nearly all of the 32% remains for later repairs.
+The 1.5 GHz grade misses its power goal of 59.6 mW by 0.99 mW. The four
+memories draw 16.69 mW of it, 1.345 pJ on every clock edge whether they are
+enabled or not. The first release of the grade drew 64.83 mW. The whole slice
+leaks 0.75 mW at the base grade and 0.94 mW at the 1.5 GHz grade, 1.2% and
+1.5% of its power. Every level stays well under its planned SLVT share, so
+nearly all of the 32% remains for later repairs.

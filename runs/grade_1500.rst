@@ -6,6 +6,10 @@
 1.5 GHz grade, runs H1 to H7
 ============================
 
+Release 1.3 rebuilt the grade's layouts to recover power with the same RTL
+(runs L0 to L6 and sign-off W8, ``power_1500.rst``). The figures below are
+release 1.2's.
+
 1. First timing and plan
 ========================
 

@@ -144,59 +144,70 @@ are drawn below (``make pictures pictures-revb``).
 2. The 1.5 GHz grade
 ====================
 
-The grade's levels were built by run H7 and signed off by W7; K7 and X7 are
-its target check and flat timing (``grade_1500.rst``). Targets that the grade
-shares with the base are held at the same values.
+The grade's levels of release 1.3 were built by run L6 and signed off by W8;
+K8 and X8 are their target check and flat timing (``power_1500.rst``).
+Release 1.2's figures (H7, W7, K7, X7) are in ``grade_1500.rst``. Targets that
+the grade shares with the base are held at the same values.
 
 .. table:: 1.5 GHz grade: targets and measured results
 
    ============================== ===================== ====================================== ========
    Target                         Specification         Measured                               Run
    ============================== ===================== ====================================== ========
-   Core clock, SS 0.63 V 100 C    666 ps, 5% OCV        setup WNS +13.0 ps lane, +15.4 ps      W7
-                                                        corr, +13.0 ps top; TNS 0 at each
-   Flat timing, SS                666 ps                setup +8.5 ps, TNS 0                   X7
-   Hold, FF                       8 ps uncertainty      +10.4 ps lane, +8.8 ps corr, +17.9 ps  W7
-                                                        top; flat +9.3 ps, TNS 0               X7
-   Samples, output, transmit      267, 267, 301 ps      267 ps in both modes (checked), 301    K7
+   Core clock, SS 0.63 V 100 C    666 ps, 5% OCV        setup WNS +8.7 ps lane, +10.7 ps       W8
+                                                        corr, +14.4 ps top; TNS 0 at each
+   Flat timing, SS                666 ps                setup +6.5 ps, TNS 0                   X8
+   Hold, FF                       8 ps uncertainty      +9.0 ps lane, +9.8 ps corr, +18.0 ps   W8
+                                                        top; flat +9.0 ps, TNS 0               X8
+   Samples, output, transmit      267, 267, 301 ps      267 ps in both modes (checked), 301    K8
                                                         ps in the constraints
-   Register port, scan shift      4 ns, 10 ns           met in both modes at every corner      W7
-   Pilot loop, training           20, 1,200 cycles      14, 562                                W7
-   Throughput                     4 symbols per clock   4.000                                  W7
-   Partition utilization          62% +- 2 points       63.01% lane, 62.52% corr; without      K7
-                                                        spares 62.77% and 62.34%
-   SLVT share                     at most 32%           10.74% lane, 0.75% corr, 0.08% top     K7
-   Outline, pins, channels        the base's            same outline; pin files identical at   K7
-                                                        every level; channels 5.36 to 5.42 um
-   Static IR drop                 1% a partition, 2%    0.38% lane, 0.87% corr, 1.40% top      W7
+   Register port, scan shift      4 ns, 10 ns           met in both modes at every corner      W8
+   Pilot loop, training           20, 1,200 cycles      14, 562                                W8
+   Throughput                     4 symbols per clock   4.000                                  W8
+   Partition utilization          62% +- 2 points       61.35% lane, 61.68% corr; without      K8
+                                                        spares 61.11% and 61.50%
+   SLVT share                     at most 32%           11.35% lane, 1.70% corr, 0.24% top     K8
+   Outline, pins, channels        the base's            same outline and pins; channels 5.36   K8
+                                                        to 5.42 um
+   Static IR drop                 1% a partition, 2%    0.32% lane, 0.91% corr, 1.24% top      W8
                                   top
-   Power, leakage (TT)            none set              7.14 / 0.097, 21.42 / 0.558, 64.83 /   W7
-                                                        0.020 mW (top with its partitions)
-   Placed cells                   --                    241,908 without taps and fill          K7
-   Equivalence to RTL             proved                exit 0 at every level                  H7
-   Sign-off                       SIGNOFF PASS          SIGNOFF PASS at all three levels       W7
+   Workload power (TT)            slice at most         6.80 lane, 21.17 corr, 60.59 mW slice  W8
+                                  59.6 mW               (12.21 own); missed by 0.99 mW
+   Leakage (TT)                   --                    0.091, 0.556, 0.019 mW own; slice      W8
+                                                        0.94 mW
+   Placed cells                   --                    235,695 without taps and fill          K8
+   Equivalence to RTL             proved                exit 0 at every level                  L6
+   Sign-off                       SIGNOFF PASS          PASS lane and corr; top OPEN on the    W8
+                                                        power goal alone
    ============================== ===================== ====================================== ========
 
 3. Open items and weaknesses
 ============================
 
+The 1.5 GHz grade misses its power goal: the slice draws 60.59 mW against
+59.6 (W8), after three attempts (``power_1500.rst``). The memories draw
+16.69 mW on every clock edge, and layout reaches 35.6 mW of the rest. The top's
+sign-off run is therefore OPEN, and release 1.3's grade is not signed off.
+Gating the memories' clocks with their enables, an RTL change, would save an
+estimated 14.0 mW.
+
 Release 1.1's commit, 6d8de6b, does not pass the release bars: run R3 on a
 clean clone of it rebuilt every layout as W6 judged it and passed every
 measured check, but failed the ``record`` check, because the release commit
 still held release 1.0's ``runs/signoff.csv`` (``signoff_levels.rst``, section
-8). The release bars were not run on release 1.2's commit: the nine whole runs
-take about three hours. W7 ran the grade's three runs with ``--record`` on the
-layouts that the test command rebuilds, and W6 the base's six.
+8). Release 1.2's commit passed them in run R5 at eight of its nine runs; the
+ninth, ECO 1 on the base top, was stopped by a kill meant for another
+process and was run again alone (``signoff_levels.rst``, section 10).
 
-``signoff/pending`` holds five rows, and none is a sign-off check. At the base,
-the top's global-route stage leaves 15 edges one track over the reserve in the
-south channel, all with free tracks, and the correlator's one edge (usage 16
-of 18) since the spare clusters; in both the route stage's own global route has
-none and detailed routing is clean. At the 1.5 GHz grade, the top's
-global-route stage reads -20.6 ps with ideal clocks at ``u_port_core.result[0]``
-and leaves 4 edges over the reserve, and its route stage leaves 9 edges one or
-two tracks over, all with free tracks and a clean detailed route. The flow gate
-lists them as open.
+``signoff/pending`` holds six rows. One is the grade's power goal; the others
+are flow-gate items. At the base, the top's global-route stage leaves 15 edges
+one track over the reserve in the south channel, all with free tracks, and the
+correlator's one edge (usage 16 of 18) since the spare clusters; in both the
+route stage's own global route has none and detailed routing is clean. At the
+1.5 GHz grade, the lane's global-route stage reads -0.6 ps with ideal clocks
+(+6.5 ps after route), the top's leaves 2 edges over the reserve, and its
+route stage leaves 21 edges one or two tracks over, all with free tracks and
+a clean detailed route. The flow gate lists them as open.
 
 Weaknesses that the runs show and that stay:
 
@@ -208,13 +219,14 @@ Weaknesses that the runs show and that stay:
 - The top's spares near the register block were too few for the nearest
   choice; ECO 1 takes some from 30 to 40 um away, with two repeaters. The top's
   spare share is 3.4% (section 1).
-- ECO 1's bench now exercises a training commit on held lanes, ``lms_hold``
-  changed within a frame and register-port resets with the holds set, each
-  caught on a mutant of the patched RTL (``eco1.rst``). It does not test a
-  hold write that lands between back-to-back updates, a CTRL write within a
-  frame that also changes ``train_en`` or ``lms_en``, a port reset within a
-  CTRL write, or a core reset with lanes held. Its gate-level runs are without
-  delays. The W6 runs of ECO 1 ran the bench before these cases were added.
+- ECO 1's bench exercises a training commit on held lanes, ``lms_hold``
+  changed within a frame, register-port resets with the holds set, a hold
+  write among back-to-back updates, a CTRL write within a frame that changes
+  ``train_en`` and ``lms_en``, a port reset that cuts a CTRL write and a core
+  reset with lanes held, each caught on a mutant of the patched RTL
+  (``eco1.rst``). A CTRL write lost to a port reset was never seen, and a core
+  reset during a CTRL write is not tested. Its gate-level runs are without
+  delays. The W6 runs of ECO 1 ran the bench before the last seven cases.
 - The router's extraction reads the top's paths a few ps faster than
   sign-off's; the top's repair keeps 8 ps of setup and 18 ps of hold in hand
   for it, margins measured, not derived. The hand-off SPEF is the router's, one
@@ -235,6 +247,16 @@ Weaknesses that the runs show and that stay:
 - The partitions' port budgets are still read at load in their own flow,
   without wires; their sign-off runs pass.
 - Revision B's and ECO 1's views keep the cell name ``meq_slice``.
+
+What was run for release 1.3: the release-bar run R5 of release 1.2 on a
+clean clone (``signoff_levels.rst``, section 10); the power breakdown of W7,
+trials L0 and runs L1 to L6 (``power_1500.rst``); the three whole sign-off
+runs W8 with their figures recorded; the grade's target check K8, flat timing
+X8, equivalence proofs, scan shift and reset X simulations, floorplan, spare
+and grade configuration checks; ECO 1's bench with four more cases on both
+RTLs, seven mutants and both routed netlists, and sign-off's function checks
+of ECO 1 on it. Not run: the base's sign-off again, since its layouts did not
+change.
 
 What was run for release 1.2: the release-bar run R3 of release 1.1 on a
 clean clone (section 3 above); the grade's first timing H1 and runs H2 to H7;

@@ -92,6 +92,22 @@ P1    meq_slice route  9.4   0         --     --        18.0  0        0    15,6
 H7    lane_1500 route  8.6   0         2.1    0         10.5  0        0    44,974  63.0
 H7    corr_1500 route  12.9  0         1.8    0         9.3   0        0    46,094  62.5
 H7    top_1500  route  8.7   0         -20.6  -35.2     18.1  9        0    15,918  81.1
+L1    lane_1500 route  5.3   0         --     --        11.0  --       --   --      62.5
+L1    corr_1500 route  11.4  0         --     --        9.8   --       --   --      61.9
+L1    top_1500  route  -63.6 -8406.2   --     --        11.1  --       --   16,806  80.5
+L2    lane_1500 route  1.4   0         --     --        8.4   --       --   46,412  63.7
+L2    corr_1500 route  8.3   0         --     --        11.6  --       --   46,671  62.1
+L2    top_1500  route  8.0   0         --     --        18.1  --       --   --      80.7
+L3    lane_1500 route  9.1   0         --     --        8.0   --       --   44,641  62.4
+L3    top_1500  route  11.0  0         --     --        17.9  --       --   15,202  80.6
+L4    lane_1500 route  6.5   0         --     --        9.0   --       --   43,835  61.4
+L4    corr_1500 route  3.2   0         --     --        12.7  --       --   46,121  62.0
+L4    top_1500  route  1.5   0         --     --        18.0  --       --   16,477  80.8
+L5    corr_1500 route  9.7   0         --     --        13.4  --       --   46,097  62.1
+L5    top_1500  route  1.6   0         --     --        18.3  --       --   15,357  80.8
+L6    lane_1500 route  6.5   0         -0.6   -1.1      9.0   0        0    43,835  61.4
+L6    corr_1500 route  8.0   0         11.5   0         10.2  0        0    45,353  61.7
+L6    top_1500  route  8.7   0         15.8   0         18.2  21       0    15,002  80.8
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -139,6 +155,14 @@ Run P1 is the flow at commit bec4c5e: spare-cell clusters in every level and
 the metal revision's tie cells at the top (``spares.rst``). Its rows give the
 flow's own figures after route, cells with the spares; the global-route
 stages leave 15 edges at the top and 1 in the correlator (``signoff/pending``).
+
+Runs L1 to L5 rebuilt the 1.5 GHz grade's levels in scratch copies of the
+repository while its power was recovered, and L6 is the committed flow at
+commit 9ddb835 in the repository's own build (``power_1500.rst``). Their rows
+give the route stage's figures; "--" marks a figure that the run's record does
+not hold. A level missing from a run kept the previous run's layout. L6's global-route
+rows are at ideal clocks, and its overflow column is the route stage's own
+(``signoff/pending``).
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.

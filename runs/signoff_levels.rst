@@ -353,3 +353,59 @@ two finished runs judged the layouts that the test command had rebuilt::
 
 Their ``record`` checks passed against the W6 figures that release 1.2's
 commit holds, the check that failed in R3 on release 1.1's commit.
+
+10. Release run R5 of release 1.2
+=================================
+
+Run R5 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=4`` on a
+clean clone of commit ebf6af5, release 1.2, with an empty home folder. No
+shared folder stood beside the clone, because that commit's limits predate
+the 1.5 GHz grade's power goal, so the ``lock`` check had nothing to compare
+(N/A). It started from an empty build folder at 08:24 UTC and ended at 11:07
+UTC (2 h 43 min) with exit 2.
+
+It rebuilt every level of both grades, revision B and ECO 1 on both tops. All
+nine final DEFs equal those of ``grade_1500.rst``, sections 5 and 7, byte for
+byte (SHA-256 prefixes)::
+
+    meq_lane             b17bb5edf07b8c13    meq_lane_1500   59c19456d237c2e5
+    meq_corr             c432d98229d9f352    meq_corr_1500   31c13a8da5a96017
+    meq_slice            8fea0591528278a6    meq_slice_1500  f49f52caea49fbbf
+    meq_slice_revb       a2d23ed8a1e86f14
+    meq_slice_eco1       3f16eac611cb7a30
+    meq_slice_revb_eco1  45f2ef64767f6db9
+
+The verdicts were::
+
+    meq_lane: SIGNOFF PASS meq_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    meq_corr: SIGNOFF PASS meq_corr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    meq_slice: SIGNOFF PASS meq_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    meq_slice_revb: SIGNOFF PASS meq_slice_revb: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    meq_slice_eco1: no verdict, stopped
+    meq_slice_revb_eco1: SIGNOFF PASS meq_slice_revb_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    meq_lane_1500: SIGNOFF PASS meq_lane_1500: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    meq_corr_1500: SIGNOFF PASS meq_corr_1500: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    meq_slice_1500: SIGNOFF PASS meq_slice_1500: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The run of ``meq_slice_eco1`` was stopped at 09:49 UTC by a kill aimed at
+another process on the machine, after 26 of its checks had passed; DRC,
+levels and record had not finished. It is the only cause of
+exit 2: the recipe counts a run without its pass line as failed. That run was
+repeated alone on the same clone and layouts, with the release bars, as
+described below.
+
+Every ``record`` check passed, against the W6 and W7 figures that release
+1.2's commit holds, and every measured figure equals W6's and W7's: setup
++9.2, +10.0, +9.4, +24.0 and +22.8 ps at the base, +13.0, +15.4 and +13.0 ps
+at the grade; hold +11.1, +12.6, +17.8 and +10.4, +8.8, +17.9 ps; IR drop 0.25,
+0.86, 1.29, 1.29 and 0.38, 0.87, 1.40%; power 7.10, 20.25, 62.48, 62.51, 62.53
+and 7.14, 21.42, 64.83 mW; pilot latency 14 and training 562 cycles.
+
+All own checks passed: the target checks, flat timing (base +6.5 / +7.4,
+revision B +6.5 / +7.5, ECO 1 +6.5 / +7.4 and +2.7 / +7.6, grade +8.5 / +9.3 ps
+at SS / FF, TNS 0), the equivalence proofs of every level of both grades, of
+revision B and of ECO 1 against its start (9,158 points, the 17 patched ones
+differing), revision B's ECO check with all eight bad inputs failing as they
+must, its frozen list, ECO 1's configurations, its bench on both RTLs, its
+three mutants and both netlists, the scan shift (4, 4 and 24 chains at both
+grades) and reset X simulations, and the spare reports.
