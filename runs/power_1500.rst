@@ -249,6 +249,13 @@ the target check and X8 flat timing::
     meq_slice_1500: SIGNOFF OPEN meq_slice_1500 (not signed off): 28 passed; open: goals
         power_mw  fail  60.589 (at most 59.6), on the pending list
 
+.. image:: ../doc/images/meq_slice_1500_final.png
+   :width: 500
+
+The picture is L6's top, with the partitions as blocks, the spare clusters as
+purple squares and the transmit bus climbing over the correlator and the
+first lane on M7.
+
 The slice draws 60.59 mW, 4.24 mW (6.5%) under W7 and 0.99 mW over the goal.
 The top's run fails nothing else. Its pending row gives the figure and the
 limit.
