@@ -284,6 +284,16 @@ and training 562 cycles, at four symbols a clock. The whole slice leaks
 exit 0, the scan shift passes on 4, 4 and 24 chains, reset X passes at both
 phases, and the floorplan, grade configuration and spare checks pass.
 
+.. table:: Power of W8 by group, mW (sign-off power check)
+
+   ============== ======== ========= ======= ===== ========== ============= ======
+   Level          Internal Switching Leakage Clock Sequential Combinational Macro
+   ============== ======== ========= ======= ===== ========== ============= ======
+   meq_lane_1500     3.946     2.764   0.091 1.233      2.231         3.337  0.000
+   meq_corr_1500    18.729     1.888   0.556 0.926      1.633         1.926 16.688
+   meq_slice_1500    6.280     5.912   0.019 1.599      3.681         6.930 48.378
+   ============== ======== ========= ======= ===== ========== ============= ======
+
 .. table:: Lane and correlator by unit after (W8), mW
 
    ================== ===== ===== =================== ====== ======

@@ -391,8 +391,15 @@ The run of ``meq_slice_eco1`` was stopped at 09:49 UTC by a kill aimed at
 another process on the machine, after 26 of its checks had passed; DRC,
 levels and record had not finished. It is the only cause of
 exit 2: the recipe counts a run without its pass line as failed. That run was
-repeated alone on the same clone and layouts, with the release bars, as
-described below.
+repeated on the same clone and layouts with the release bars, from 11:38 to
+12:00 UTC (``signoff run signoff/meq_slice_eco1.toml --release -j 8`` with its
+own output folder), and passed::
+
+    meq_slice_eco1: SIGNOFF PASS meq_slice_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Its figures equal W6's: setup +9.2 ps, hold +17.8 ps, IR drop 1.29%, power
+62.50 mW. Release 1.2 therefore passes the release bars at all nine runs and
+all own checks, one run repeated after the stray kill.
 
 Every ``record`` check passed, against the W6 and W7 figures that release
 1.2's commit holds, and every measured figure equals W6's and W7's: setup
