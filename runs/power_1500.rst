@@ -347,6 +347,16 @@ Layout reaches the other 35.6 mW, whose datapath cones switch only with valid
 samples. The goal stays in ``signoff/pending`` with its figure, and section 6
 lists what the RTL could save.
 
+5.1 Weakness found after the release commit
+-------------------------------------------
+
+The stage recipes pass ``POWER_TEST_SCOPE`` empty: the scope table stands in
+``tools/power.mk``, which the Makefile reads after it has expanded the stage
+rules. laypnr then takes the scope that holds the window's input ports
+(LPN-0152 in each stage log: ``meq_slice_tb/dut/u_lane0`` for the lane), which
+is the intended one, so the layouts are as meant. The table belongs ahead of
+the stage rules; that is left to the next change of the flow.
+
 6. Power that only the RTL can save
 ===================================
 

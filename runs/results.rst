@@ -255,8 +255,12 @@ runs W8 with their figures recorded; the grade's target check K8, flat timing
 X8, equivalence proofs, scan shift and reset X simulations, floorplan, spare
 and grade configuration checks; ECO 1's bench with four more cases on both
 RTLs, seven mutants and both routed netlists, and sign-off's function checks
-of ECO 1 on it. Not run: the base's sign-off again, since its layouts did not
-change.
+of ECO 1 on it; the grade's release bars on a clean clone of the release
+commit (R6: lane and correlator SIGNOFF PASS, top SIGNOFF FAIL on the power
+goal alone, own checks passed), the base's six DEFs rebuilt there and equal by
+hash, and the test command there (45 steps passed). Not run: the base's
+sign-off again, since its layouts did not change, and the whole ``make
+signoff`` with the release bars on release 1.3.
 
 What was run for release 1.2: the release-bar run R3 of release 1.1 on a
 clean clone (section 3 above); the grade's first timing H1 and runs H2 to H7;

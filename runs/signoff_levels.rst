@@ -416,3 +416,46 @@ differing), revision B's ECO check with all eight bad inputs failing as they
 must, its frozen list, ECO 1's configurations, its bench on both RTLs, its
 three mutants and both netlists, the scan shift (4, 4 and 24 chains at both
 grades) and reset X simulations, and the spare reports.
+
+11. Release run R6 of release 1.3
+=================================
+
+Run R6 is ``make GRADE=1500 signoff-grade SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8 THREADS=4`` on a clean clone of commit 0c17e76, release 1.3,
+with an empty home folder and the locked limits beside the clone, so the
+``lock`` check compared them. It signs off the 1.5 GHz grade's three levels
+and runs the grade's own checks. It started from an empty build folder at
+11:41 UTC and ended at 12:41 UTC (1 h 0 min) with exit 2. The verdicts were::
+
+    meq_lane_1500: SIGNOFF PASS meq_lane_1500: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    meq_corr_1500: SIGNOFF PASS meq_corr_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    meq_slice_1500: SIGNOFF FAIL meq_slice_1500 (not signed off): 29 passed; failed: goals
+        power_mw  fail  60.589 (at most 59.6)
+
+The release bars take no pending row, so the power goal that W8 listed as
+open fails here. It is the only failed item and the only cause of exit 2. The
+three final DEFs equal L6's, which W8 judged, byte for byte (lane 2d268031…,
+correlator a617ccd8…, top 9a50ae7b…), and every figure equals W8's. The lock,
+record and levels checks passed. The grade's own checks all passed: the
+configurations against their generator, the floorplan and target checks,
+flat timing (+6.5 ps at SS, +9.0 ps at FF, TNS 0), the three equivalence
+proofs, the scan shift on 4, 4 and 24 chains, reset X at both phases and the
+spare reports.
+
+In the same clone, ``make -j3 base-hashes THREADS=4`` rebuilt the base, revision
+B and ECO 1 on both tops from 12:25 to 12:29 UTC with exit 0. Their six final
+DEFs equal release 1.2's (``grade_1500.rst``, section 5) byte for byte::
+
+    b17bb5edf07b8c13f9af49224f961a07e06f1bc23a6ffc5888cb1d6530cdf742  meq_lane
+    c432d98229d9f352da713d50a756aceece1afdde62c777bda4238a3f1e74dc40  meq_corr
+    8fea0591528278a6df991227298d17a942d513dcbc30459f6670cafe89751889  meq_slice
+    a2d23ed8a1e86f141ae1a0994aaa80c5bfb18f04f1169ab9ffa9ccaeaa53d7f1  meq_slice_revb
+    3f16eac611cb7a30d94f8db020842c6911d88c3370e44198f44f803b8561fdbd  meq_slice_eco1
+    45f2ef64767f6db96963275ff730f76a7c4b793bb18e6255b1cda3bb30903851  meq_slice_revb_eco1
+
+The whole ``make signoff`` with the release bars was not run on release 1.3.
+The base's layouts did not change, and R5 signed them off at release 1.2.
+
+The test command on a clean clone of 0c17e76 with an empty home folder passed
+45 of 45 steps with exit 0, from 11:41 to 12:24 UTC (43 min, beside R6). It
+rebuilt the same three grade DEFs and the base's.
