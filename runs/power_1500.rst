@@ -167,7 +167,7 @@ be near, and to need every lever.
 4.1 Trials on release 1.2's databases (L0)
 ------------------------------------------
 
-Run L0 tried each lever on W7's own databases in laypnr sessions, with W7's
+Run L0 tried each lever on W7's own databases in layout-tool sessions, with W7's
 workload activity by pin and placement estimates at TT:
 
 - ``repair_timing -recover_power 100`` on the top's tree database changed no
@@ -352,7 +352,7 @@ lists what the RTL could save.
 
 The stage recipes pass ``POWER_TEST_SCOPE`` empty: the scope table stands in
 ``tools/power.mk``, which the Makefile reads after it has expanded the stage
-rules. laypnr then takes the scope that holds the window's input ports
+rules. The layout tool then takes the scope that holds the window's input ports
 (LPN-0152 in each stage log: ``meq_slice_tb/dut/u_lane0`` for the lane), which
 is the intended one, so the layouts are as meant. The table belongs ahead of
 the stage rules; that is left to the next change of the flow.

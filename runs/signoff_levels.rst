@@ -359,7 +359,7 @@ commit holds, the check that failed in R3 on release 1.1's commit.
 
 Run R5 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=4`` on a
 clean clone of commit ebf6af5, release 1.2, with an empty home folder. No
-shared folder stood beside the clone, because that commit's limits predate
+copy of the locked limits stood beside the clone, because that commit's limits predate
 the 1.5 GHz grade's power goal, so the ``lock`` check had nothing to compare
 (N/A). It started from an empty build folder at 08:24 UTC and ended at 11:07
 UTC (2 h 43 min) with exit 2.
