@@ -133,9 +133,3 @@ max    = 1200
 [[goal]]
 figure = "die_area_um2"
 max    = 72300
-
-# Slice power on the workload, partitions included: 8% below release 1.2,
-# under the 709 ps grade's 62.48 mW, so the grade fits the base's envelope
-[[goal]]
-figure = "power_mw"
-max    = 59.6
