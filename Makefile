@@ -109,6 +109,17 @@ endef
 PNR_ENV = DESIGN=$(call design_of,$(1)) BUILD_DIR=$(BUILD)/$(1) MEQ_GRADE=$(call grade_of,$(1)) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" \
           POWER_TEST_VCD=$(BUILD)/$(1)/workload/window.vcd POWER_TEST_SCOPE=$(subst .,/,$(POWER_SCOPE_$(call design_of,$(1))))
 
+# Equivalence of each level's last netlist with its RTL, scan shift and reset X simulations, and the
+# workload power of the layouts at TT. They are read ahead of the stage rules, whose recipes pass the
+# workload's scope (POWER_SCOPE_*) to the layout stages.
+include eco1.mk
+include tools/equiv.mk
+include tools/sim.mk
+include tools/power.mk
+
+# Without a target, make builds the base's layouts to their final stage.
+.DEFAULT_GOAL := final
+
 # ============================================================================
 # Stage recipes
 # ============================================================================
@@ -363,16 +374,6 @@ grade-configs:
 
 FORCE:
 .PHONY: FORCE $(STAGES) $(BACK_END) abstract check-floorplan check-targets flat-timing signoff signoff-grade base-hashes
-
-# Equivalence of each level's last netlist with its RTL
-include eco1.mk
-include tools/equiv.mk
-
-# Scan shift and reset X simulations
-include tools/sim.mk
-
-# Workload power of the layouts at TT
-include tools/power.mk
 
 include eco.mk
 include eco_checks.mk
