@@ -62,9 +62,8 @@ def toml_for(level, title):
     if level == "meq_slice":
         # The partitions' runs at the grade, not the base's, stand for them at the top.
         for part in ("meq_lane", "meq_corr"):
-            body = sub(r'(\[\[macro\]\]\nname = "' + part + r'"\n(?:.*\n)*?lib  = .*\n)',
-                       rf'\1report = "build/signoff/{part}_{GRADE}/report.json"\n', body,
-                       f"macro entry of {part}", count=1)
+            body = sub(r'^(report = "\$partition_runs/' + part + r')(/report\.json")$', rf'\1_{GRADE}\2', body,
+                       f"report line of {part}", count=1)
     for stale in ("0.450", "0.284", "0.320", "709"):
         if stale in body:
             raise RuleMissed(f"a base figure {stale} is left")

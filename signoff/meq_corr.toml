@@ -11,6 +11,16 @@ def   = "build/meq_corr/6_final.def"
 gds   = "build/meq_corr/6_final.gds"
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# Power and static drop are those of the workload's sustained section, where the slice takes a valid beat
+# on every clock as in operation (specification, Activity basis). The bench prints both ends.
+[power]
+from_ns = "stream_start_ns"
+to_ns   = "stream_end_ns"
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -6,10 +6,24 @@ include  = "signoff/meq_slice.limits.toml"
 design   = "designs/meq_slice.json"
 patience = 4
 
+# Folder of the partitions' own sign-off runs, whose power and current the top takes
+[vars]
+partition_runs = "build/signoff"
+
 [files]
 synth = "build/meq_slice/1_synth.v"
 def   = "build/meq_slice/6_final.def"
 gds   = "build/meq_slice/6_final.gds"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Power and static drop are those of the workload's sustained section, where the slice takes a valid beat
+# on every clock as in operation (specification, Activity basis). The bench prints both ends.
+[power]
+from_ns = "stream_start_ns"
+to_ns   = "stream_end_ns"
 
 # ============================================================================
 # Modes
@@ -74,12 +88,14 @@ name = "meq_lane"
 lef  = "build/meq_lane/meq_lane.lef"
 gds  = "build/meq_lane/6_final.gds"
 lib  = { slow = "build/meq_lane/meq_lane_ss.lib", typical = "build/meq_lane/meq_lane_tt.lib", fast = "build/meq_lane/meq_lane_ff.lib" }
+report = "$partition_runs/meq_lane/report.json"
 
 [[macro]]
 name = "meq_corr"
 lef  = "build/meq_corr/meq_corr.lef"
 gds  = "build/meq_corr/6_final.gds"
 lib  = { slow = "build/meq_corr/meq_corr_ss.lib", typical = "build/meq_corr/meq_corr_tt.lib", fast = "build/meq_corr/meq_corr_ff.lib" }
+report = "$partition_runs/meq_corr/report.json"
 
 [[macro]]
 name  = "fakeram_256x64"

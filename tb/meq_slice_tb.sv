@@ -329,6 +329,12 @@ module meq_slice_tb;
   int unsigned first_valid = 0;
   int unsigned last_valid = 0;
   int unsigned valid_beats = 0;
+  // Sustained section: the edges that take the first and the last valid input beat
+  realtime     stream_first_edge = 0.0;
+  realtime     stream_last_edge = 0.0;
+  int unsigned stream_first_cycle = 0;
+  int unsigned stream_last_cycle = 0;
+  int unsigned stream_beats = 0;
 
   initial begin
     for (int g = 0; g < 8; g++) begin
@@ -404,6 +410,19 @@ module meq_slice_tb;
     end
   endtask
 
+  // smp_valid read at an edge is the value that the slice takes at that edge
+  always @(posedge clk) begin
+    if (running && rst_n === 1'b1 && smp_valid === 1'b1) begin
+      if (stream_beats == 0) begin
+        stream_first_edge  = $realtime;
+        stream_first_cycle = real_cycles;
+      end
+      stream_last_edge  = $realtime;
+      stream_last_cycle = real_cycles;
+      stream_beats++;
+    end
+  end
+
   task automatic figure_sample();
     if (first_edge && eq_valid === 1'b1) begin
       if (valid_beats == 0)
@@ -444,6 +463,12 @@ module meq_slice_tb;
         $display("FIGURE pilot_latency_cycles %0d", pilot_worst);
         $display("FIGURE training_latency_cycles %0d", training_worst);
         $display("updates seen at the ports: %0d pilot, %0d training", pilot_seen, training_seen);
+        // The power window: whole clock periods from the edge that takes the first valid
+        // input beat to one period after the edge that takes the last
+        $display("FIGURE stream_start_ns %0.3f", stream_first_edge);
+        $display("FIGURE stream_end_ns %0.3f", stream_last_edge + period_ns);
+        $display("FIGURE stream_cycles %0d", stream_last_cycle - stream_first_cycle + 1);
+        $display("FIGURE stream_valid_beats %0d", stream_beats);
       end
     end
     if (errors + port_errors == 0)
