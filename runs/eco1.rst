@@ -54,7 +54,7 @@ specification, folded into existing runs (the bench may hold twelve runs):
   and 2 keep their taps and lanes 0 and 3 track.
 
 Four more cases were added later to reset_core, commit_phase and reset_transfer
-(section 2.5).
+(section 2.5), and a fifth to reset_transfer (section 2.6).
 
 The vector generator checks each new case on the model before it writes the
 vectors: the held lanes' taps stay and the others move, and a slice without
@@ -83,7 +83,7 @@ first at::
     commit_phase   MISMATCH port op 420 (kind 2 addr 001) at cycle 5055: read 00000003, allowed 00000017
     reset_core     MISMATCH port op 262 (kind 2 addr 000) at cycle 1278: read 4d510008, allowed 4d510108
     reset_port     MISMATCH port op 262 (kind 2 addr 000) at cycle 957: read 4d510008, allowed 4d510108
-    reset_transfer MISMATCH port op 104 (kind 2 addr 000) at cycle 271: read 4d510008, allowed 4d510108
+    reset_transfer MISMATCH port op 102 (kind 2 addr 001) at cycle 271: read 00000002, allowed 00000016
 
 In offsets each lane's first tap mismatch falls inside its own hold step (lane
 0 at op 72, 1 at op 149, 2 at op 226, 3 at op 303). In reset_port the first
@@ -107,8 +107,8 @@ named for the mutant must fail with a mismatch, the other runs may pass or fail
 with one, and the unbroken copy must pass all six. A run that ends with
 neither its pass line nor a mismatch fails the target.
 
-The mutants and the runs that must catch them are listed below. The last four
-belong to the cases of section 2.5.
+The mutants and the runs that must catch them are listed below. Four of them
+belong to the cases of section 2.5 and the last to that of section 2.6.
 
 .. table:: Mutants of the patched RTL
 
@@ -124,6 +124,8 @@ belong to the cases of section 2.5.
    hold_cut_write           a register port reset that cuts a CTRL access     reset_transfer
                             clears ``lms_hold``
    hold_core_reset          a core reset leaves ``lms_hold`` as it was        reset_core
+   hold_core_cut            a core reset leaves ``lms_hold`` as it was while  reset_transfer
+                            a CTRL write is open
    ======================== ================================================= ==============
 
 Every mutant fails its own run with a mismatch. The outcome of every run on
@@ -141,7 +143,8 @@ every mutant is given below (M for a mismatch, P for the pass line).
    ctrl_write_drops_updates P         P       P            M          P          P
    lms_en_at_marker         P         P       M            M          M          P
    hold_cut_write           P         P       P            P          P          M
-   hold_core_reset          M         P       P            M          P          P
+   hold_core_reset          M         P       P            M          P          M
+   hold_core_cut            P         P       P            P          P          M
    ======================== ========= ======= ============ ========== ========== ==============
 
 The first mismatches of the first three in their own runs are::
@@ -312,12 +315,130 @@ write among updates 13 times.
    ``make eco1-bench-gates``    44.2 s    55.5 s     6 runs on 2 netlists
    ============================ ========= ========== ==========================
 
-2.6 Not tested
+2.6 Core reset during a CTRL write
+----------------------------------
+
+The patched interface said that a core reset clears ``lms_hold`` and that an
+access cut by a reset is lost, but not what a core reset leaves when it cuts a
+CTRL write. Its section 5.2 now says that such a reset, at any point from the
+rise of the request to the end of the handshake, leaves CTRL at 0 in all six
+bits whether or not the write landed before it, and that no lane is then held
+or updated unless the request is still high when the resets end and is taken
+again as a new write. The RTL does so, and no check had to be listed as a miss.
+The case went into reset_transfer, the run of resets at each cycle of a
+transfer. In reset_core, whose generator models its write among updates 13
+times, its 20,000 cycles would have added an estimated 20 s to ``make
+eco1-src``.
+
+The span of the write was taken from the RTL and the port's timing, in clk
+cycles from the one in which ``rp_req`` rises on rp_clk (cycle 0). The request
+reaches the core after two rp_clk and two clk stages, and the write lands near
+cycle 16. ``rp_ack`` rises 5 rp_clk cycles after the request and falls 8 after
+it, the core's acknowledge falls 3 clk cycles later, and the port's copy of it
+falls 10 rp_clk cycles after the request, in cycle 56 or 57 by the phase of the
+clocks. Only then can the port take a new request, so the span is cycles 0 to
+57.
+
+The port gained an operation that raises a CTRL write and drives ``rst_n`` low
+at the k-th clk edge after the request rises (k = 0 with it) for
+``core_reset_rp_cycles`` periods of rp_clk, 12 ns, which 16 clk and 3 rp_clk
+edges sample. A request still waiting at the reset's first rp_clk edge is
+lowered there, so the write is never taken again. ``rp_ack`` must be 0 from
+the fourth rp_clk edge of the reset and at its end. The last trial must start
+its reset two rp_clk edges after ``rp_ack`` fell, which shows that the trials
+reach past the handshake. Each of the 59 trials (k = 0 to 58) writes CTRL 0x16
+or 0x29 and reads it back, cuts a write of the other value, reads all eight
+registers and then runs a frame of 292 beats with 4 pilots. The two values
+differ in all six bits and hold two lanes each. The generator models each cut
+write as landing just before its reset, and checks that CTRL then reads 0 and
+no pilot update is applied. A slice that kept the written ``lms_en`` and holds
+through the reset would read them back in every trial, and differ in 1276
+outputs of lanes 1 and 3 after the writes of 0x16. The model's own test gained
+a CTRL write landing in each cycle around a core reset
+(``check_ctrl_core_reset``), which failed as it must on a copy of the model
+whose reset kept the holds.
+
+The case, its mutant and its results are listed below.
+
+.. table:: Core reset during a CTRL write
+
+   ============== =================================== ============= ======================================
+   Run            Case and checks                     Mutant        Results
+   ============== =================================== ============= ======================================
+   reset_transfer 59 core resets, in clk cycles 0 to  hold_core_cut patched RTL: pass, 0.5 to 0.7 s. Base
+                  58 of a CTRL write: CTRL 0 and the                RTL: fails at the first readback (0x02
+                  other registers at reset after                    for 0x16). Mutant: fails in 4 trials,
+                  each, no update in the frame                      and no other run fails. Both netlists:
+                  after, rp_ack 0 from the fourth                   pass, 4.6 to 6.3 s
+                  rp_clk edge of the reset
+   ============== =================================== ============= ======================================
+
+The trials with the reset in cycles 0 to 13 saw no acknowledge. From about cycle
+11 the write landed before the reset reached CTRL, so two or three of them cut
+a write that had landed without its acknowledge. From cycle 14 ``rp_ack`` rose,
+at cycle 31 as the bench samples it, within the reset up to trial 28 and before
+it after that. From trial 48 it had also fallen before the reset. CTRL read 0
+after every trial on the RTL and both netlists::
+
+    core reset in clk cycle 13 of CTRL write 16: no acknowledge
+    core reset in clk cycle 14 of CTRL write 29: rp_ack rose in cycle 31, fell in 37
+    core reset in clk cycle 58 of CTRL write 29: rp_ack rose in cycle 31, fell in 48
+
+On the base RTL reset_transfer now fails first in this case, at the readback
+of 0x16 before the first cut, and then at every ID read. Its CTRL reads after
+the resets pass there, because a core reset clears the base's two bits as well.
+hold_core_cut keeps the holds through a core reset while the synchronized
+request of a CTRL write is high. It fails the trials with the reset in cycles
+9 and 10, which keep the old holds, and 14 and 15, which keep the written ones.
+In the others the request falls before the reset ends. It passes the other
+five runs of the ECO and the other six runs of the bench, and it passed
+reset_transfer without this case. hold_core_reset now fails reset_transfer too::
+
+    base RTL         MISMATCH port op 102 (kind 2 addr 001) at cycle 271: read 00000002, allowed 00000016
+    hold_core_cut    MISMATCH port op 203 (kind 2 addr 001) at cycle 3465: read 00000028, allowed 00000000
+    hold_core_reset  MISMATCH port op 104 (kind 2 addr 001) at cycle 306: read 00000014, allowed 00000000
+
+The case runs before the older trials of reset_transfer, so their op numbers
+and cycles have moved since section 2.5: hold_cut_write now fails first at op
+765, cycle 21312, in the same trial.
+
+The port's two checks were seen to fail once: with the sweep ended at cycle 50
+the last trial reported that its reset started inside the handshake, and with
+``rp_ack`` allowed only to the first rp_clk edge the trials from cycle 14
+failed. All twelve runs pass on both netlists with the new testbench
+(counters took 21.3 s). The run times are listed below, with those of section
+2.5 for comparison.
+
+.. table:: Run times with the core reset case
+
+   ============================ ============ ================== ====================
+   Target                       Section 2.5  With this case     Runs
+   ============================ ============ ================== ====================
+   ``make eco1-src``            27.1, 34.5 s 28.6, 27.8 s       12 vector sets
+   ``make eco1-bench``          6.4, 6.4 s   6.0, 5.4, 5.4 s    6 runs on 2 RTLs
+   ``make eco1-bench-mutants``  22.7, 25.8 s 24.9, 23.0, 25.0 s 6 runs on 9 copies
+   ``make eco1-bench-gates``    44.2, 55.5 s 39.0, 42.3, 44.4 s 6 runs on 2 netlists
+   All twelve runs, patched RTL 5.5 s        4.9, 5.7 s         one after another
+   ============================ ============ ================== ====================
+
+The sign-off command's function checks of the ECO (``--only
+lock,design,bench,coverage,mutants``) pass in this build, which has no layout:
+design, bench (16 items, the twelve runs simulating for 5.2 s against the
+40 s allowed), coverage (536 of 536 lines, 161 of 161 branches) and mutants
+(30 of 30, and 19 of 20 in control logic, in 381 s). Lock was not applicable
+there, for want of the shared lock folder, and the verdict is PARTIAL.
+
+2.7 Not tested
 --------------
 
 - A CTRL write lost to a register port reset. The slice performs every cut
   write that the bench makes, so the lost outcome is accepted but never seen.
-- A core reset during a CTRL write (reset_transfer does this for MU only).
+- A CTRL write whose request stays high through a core reset and is taken
+  again after it. The trials of section 2.6 lower the request, and
+  reset_transfer keeps it high through a core reset for MU only.
+- hold_core_cut is caught in 4 of the 59 trials, where the synchronized request
+  outlasts the reset of CTRL. Which trials those are depends on the phase of
+  the two clocks.
 - The interface's exact bound on the write among updates. The testbench takes
   the request and the acknowledge at the ``clk`` edge after they rise, so its
   bound may be one cycle off.
