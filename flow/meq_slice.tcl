@@ -61,21 +61,36 @@ set pins(bands) {
 # ============================================================================
 
 set pdn(pin_layer)     M9
+
 # Transmit stage 1 packs its flops and wire drivers into the south band, where M2 rails fed from M5 straps
 # 10.8 um apart dropped 2.15% of VDD; straps half as far apart cut the rails' share. Each strap reaches
 # every rail by a stack of cuts whose M4 pads took about a third of the horizontal tracks in the strap's
-# column, where the south channel overflowed. Those pads sit on the M3 and M4 tracks, so that each takes one.
+# column, where the south channel overflowed. Those pads sit on the M3 and M4 tracks, so that each takes one,
+# and two columns of cuts keep them as narrow as a strap of 0.12 um made them.
+# The partitions' halos cut the M8 pair that would lie at the top of the south channel, so the rows there
+# draw their current down the M5 straps from M8 straps 7 to 10 um below. At the workload's sustained
+# activity, 0.12 um straps dropped 2.03% of VSS there (run M1); straps of 0.312 um carry it on a little
+# more than a third of the resistance, and M5 is the channel's least used layer.
 set pdn(strap_layer)   M5
-set pdn(strap_width)   0.12
+set pdn(strap_width)   0.312
 set pdn(strap_spacing) 0.072
 set pdn(strap_pitch)   5.4
 set pdn(rail_ongrid)   {M3 M4}
+set pdn(rail_columns)  2
 set pdn(mesh_width)    1.6
 set pdn(m8_pitch)      10.8
-set pdn(m9_pitch)      21.6
 
-# Eight columns of cuts make a stack 0.58 um wide on M7, nine tracks, against 1.6 um at full strap width.
-set pdn(stack_columns) 8
+# The top's drop analysis feeds each partition's current into every M6 pin at the middle of the pin, so
+# the current runs along the pin to the nearest stack from M9 of its net: 10 um of a 0.288 um pin dropped
+# 13.8 mV at the correlator (run M1). M9 pairs every 9.552 um, an eighth of the lanes' pitch of 76.416 um,
+# stand alike over every lane: one pair on each lane's middle and one in each channel between partitions.
+set pdn(m9_pitch)      9.552
+set pdn(m9_offset)     5.945
+
+# Four columns of cuts make a stack 0.27 um wide on M7, five tracks, against 1.6 um at full strap width.
+# The pairs stand more than twice as densely as at 21.6 um, so four columns take about as many M7 tracks
+# from the transmit bus over the partitions as eight did.
+set pdn(stack_columns) 4
 
 # Six rows of cuts keep the M6 pads of the stacks from M5 to M8 under 0.64 um.
 set pdn(stack_rows)    6

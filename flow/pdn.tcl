@@ -55,10 +55,11 @@ if {$floorplan(kind) eq "top"} {
     add_pdn_stripe -grid core -layer $pdn(strap_layer) -width $pdn(strap_width) -spacing $pdn(strap_spacing) \
         -pitch $pdn(strap_pitch) -offset 2.7
     add_pdn_stripe -grid core -layer M8 -width $pdn(mesh_width) -spacing 1.6 -pitch $pdn(m8_pitch) -offset 3.0
-    add_pdn_stripe -grid core -layer M9 -width $pdn(mesh_width) -spacing 1.6 -pitch $pdn(m9_pitch) -offset 5.0
+    add_pdn_stripe -grid core -layer M9 -width $pdn(mesh_width) -spacing 1.6 -pitch $pdn(m9_pitch) -offset $pdn(m9_offset)
     add_pdn_connect -grid core -layers {M1 M2}
     # The pads between the layers sit on the routing tracks, so that each takes as few tracks as it can.
-    add_pdn_connect -grid core -layers [list M2 $pdn(strap_layer)] -ongrid $pdn(rail_ongrid)
+    add_pdn_connect -grid core -layers [list M2 $pdn(strap_layer)] -ongrid $pdn(rail_ongrid) \
+        -max_columns $pdn(rail_columns)
     # Stacked cuts through V6 and V8 keep the spacing that the rule deck asks for. A full-width stack under a
     # 1.6 um M8 strap leaves M6 pads wider than the 0.64 um the deck allows, so the rows of cuts are capped.
     add_pdn_connect -grid core -layers [list $pdn(strap_layer) M8] -cut_pitch {0.078 0.078} \
