@@ -91,7 +91,9 @@ content of its inputs changes.
    ``make base-hashes``         SHA-256 of the base's six final DEFs (base,
                                 revision B and ECO 1 on both tops)
    ``make power-STAGE-LEVEL``   workload power of a level at place, groute, cts
-                                or final, at TT, by group and by instance
+                                or final, at TT, by group and by instance, over
+                                the whole workload run (sign-off takes only its
+                                sustained section)
    ``make flat-timing``         setup and hold through all levels at SS and FF;
                                 ``flat-timing-revb`` for revision B
    ``make check-targets``       targets of the final layouts; ``-revb`` and

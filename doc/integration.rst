@@ -123,20 +123,42 @@ every figure timed through them is an estimate.
 ----------
 
 The slice has one supply, ``VDD`` and ``VSS``. Its supply pins are the top's M9
-straps, which run north to south over the whole height, 1.6 um wide and 21.6 um
-apart on each net, alternating between ``VDD`` and ``VSS``. The chip feeds them
-from its bumps. The top's mesh on M8 and M9 reaches the partitions' supply pins,
-horizontal M6 straps 5.4 um apart, through stacked vias.
+straps, which run north to south over the whole height, 1.6 um wide and 9.552 um
+apart on each net, alternating between ``VDD`` and ``VSS``. They stand alike
+over every lane, one pair over each lane's middle and one in each channel
+between partitions. The chip feeds them from its bumps. The top's mesh on M8 and
+M9 reaches the partitions' supply pins, horizontal M6 straps 5.4 um apart,
+through stacked vias.
+
+In operation the slice takes a valid beat on every clock. Its power and current
+in operation are those of the workload's sustained section (Karri-MEQ
+Specification, section 11), at the typical corner (0.7 V, 25 C), partitions
+included. They are listed below for one slice and for the 24 slices of a
+receiver. The memories have typical-only views, so the figures are estimates.
+
+.. table:: Supply current and power in operation (runs W9)
+
+   ================= ============= ============== ============= ===============
+   Grade             Power a       Current a      Power, 24     Current a rail,
+                     slice         rail a slice   slices        24 slices
+   ================= ============= ============== ============= ===============
+   base, 709 ps      159.82 mW     228.3 mA       3.84 W        5.48 A
+   1.5 GHz, 666 ps   159.19 mW     227.4 mA       3.82 W        5.46 A
+   ================= ============= ============== ============= ===============
+
+The current a rail is the power over 0.7 V, and ``VSS`` returns what ``VDD``
+carries, and leakage is under 1% of it at the typical corner. The whole-run figures of earlier releases (62.5 and 60.6 mW) averaged a run
+whose samples were valid on 18% of the clocks and must not be used for the
+chip's supply.
 
 The static IR-drop limit is 3% of the supply, shared as 1.0% for each partition
 and 2.0% for the top, with 4 mW assumed for each SRAM (Karri-MEQ Specification,
-section 6). Sign-off measures each level in func mode at the typical corner
-(0.7 V), with the supply held ideal on the level's own supply pins (M9 for the
-top, M6 for a partition). Sign-off run W5 measured 0.31% in the lane, 0.85%
-in the correlator and 1.26% in the top. The core grid of the top runs up to
-the partitions' edges, so that the rails of each 5.4 um channel between them
-reach the M9 straps of both nets every 10.8 um. The 3% thus begins at the M9 straps, and any
-drop in the chip's grid above them comes on top of it.
+section 6). Sign-off measures each level over the sustained section, with the
+supply held ideal on the level's own supply pins (M9 for the top, M6 for a
+partition). Runs W9 measured 0.45% in the lane, 0.87% in the correlator and
+1.05% in the top at the base grade, and 0.51%, 0.95% and 1.08% at the
+1.5 GHz grade. The 3% thus begins at the M9 straps, and any drop in the chip's
+grid above them comes on top of it.
 
 4. Budgets
 ==========

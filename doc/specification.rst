@@ -707,8 +707,7 @@ The targets of the two grades are listed below. Where the grade's column says
    Spare cells                   section 9.1             base
    SLVT                          at most 32% a level     base (planned share below)
    Static IR drop                1% a partition, 2% top  base
-   Workload power of the slice   none set                at most 59.6 mW, partitions
-                                                         included, at TT
+   Power of the slice            none set                none set at release 1.4
    ============================= ======================= ===============================
 
 The sample, output and transmit budgets scale with the period, because the
@@ -743,40 +742,125 @@ before a level reaches the 32% limit.
 
 Section 10.3 gives the shares measured at sign-off.
 
-The 1.5 GHz grade's power goal keeps the slice within the base grade's supply
-and thermal envelope with margin: 59.6 mW is 8% below release 1.2's grade
-(64.83 mW) and 4.6% below the base grade (62.48 mW). Its layouts recover
-power with the same RTL. Cells with slack to spare take smaller drives, hold
-repair may use the kit's delay cells, and the partitions' placement and repair
-price the workload's power. The memories draw 1.345 pJ on every clock edge,
-enabled or not, which no layout changes.
+The 1.5 GHz grade's goal of 59.6 mW for the slice was set on the power of the
+whole workload run, in which the samples are valid on 18% of the clocks. Power
+is now taken over the workload's sustained section (section 11.1), so that
+goal no longer applies, and the grade has no power goal at release 1.4. A goal
+on the sustained section is to be set by a later release.
 
-10.3 Measured shares and power
-------------------------------
+10.3 Measured shares
+--------------------
 
-The sign-off runs of both grades give the figures below (Karri-MEQ release
-records, runs W6 and W8). Power is that of the bench's workload at the grade's
-period at TT, as the sign-off command computes it. A top's power holds its
-partitions', and its leakage is its own cells'. The memories have typical-only
-views, so the correlator's and the top's figures are estimates.
+The sign-off runs W9 give the SLVT shares and leakage below. Power and IR drop
+are given in section 11.2.
 
-.. table:: Power, leakage, IR drop and SLVT share by grade
+.. table:: Leakage and SLVT share by grade
 
-   ========== ======= ========== ============== ========= ============ ========
-   Level      Grade   Power (mW) Leakage (mW)   Leakage   Static IR    SLVT
-                                                share     drop
-   ========== ======= ========== ============== ========= ============ ========
-   meq_lane   base    7.10       0.045          0.63%     0.25%        0%
-   meq_lane   1.5 GHz 6.80       0.091          1.34%     0.32%        11.35%
-   meq_corr   base    20.25      0.549          2.71%     0.86%        0%
-   meq_corr   1.5 GHz 21.17      0.556          2.63%     0.91%        1.70%
-   meq_slice  base    62.48      0.018 own      0.03%     1.29%        0%
-   meq_slice  1.5 GHz 60.59      0.019 own      0.03%     1.24%        0.24%
-   ========== ======= ========== ============== ========= ============ ========
+   ========== ======= ============== ============
+   Level      Grade   Leakage (mW)   SLVT
+   ========== ======= ============== ============
+   meq_lane   base    0.036          0%
+   meq_lane   1.5 GHz 0.069          11.35%
+   meq_corr   base    0.543          0%
+   meq_corr   1.5 GHz 0.550          1.70%
+   meq_slice  base    0.016 own      0%
+   meq_slice  1.5 GHz 0.016 own      0.24%
+   ========== ======= ============== ============
 
-The 1.5 GHz grade misses its power goal of 59.6 mW by 0.99 mW. The four
-memories draw 16.69 mW of it, 1.345 pJ on every clock edge whether they are
-enabled or not. The first release of the grade drew 64.83 mW. The whole slice
-leaks 0.75 mW at the base grade and 0.94 mW at the 1.5 GHz grade, 1.2% and
-1.5% of its power. Every level stays well under its planned SLVT share, so
-nearly all of the 32% remains for later repairs.
+Every level stays well under its planned SLVT share, so nearly all of the 32%
+remains for later repairs.
+
+11. Power and supply
+====================
+
+11.1 Activity basis
+-------------------
+
+Power and static IR drop are those of the bench's workload run over its
+sustained section, in which the slice takes a valid beat on every clock, as it
+does in operation. The bench prints the section's ends as ``stream_start_ns``,
+at the clock edge that takes the first valid beat of the first frame, and
+``stream_end_ns``, one period after the edge that takes the last valid beat of
+the last frame. The section holds six frames of 560 to 700 beats, back to back,
+each with its training block capture, correlation, tap load, pilots and LMS
+updates. Its figures are listed below.
+
+.. table:: Activity of the sustained section
+
+   ================================ ===========================================
+   Figure                           Value
+   ================================ ===========================================
+   Clock edges                      3,818, 2.711 us at 0.710 ns and 2.543 us at
+                                    0.666 ns
+   Valid beats                      3,818, a duty of 100%
+   Training beats                   1,536, a share of 40.2%
+   Sample memories enabled          80.9% of the edges
+   Sequence memory enabled          40.2% of the edges
+   Transmit bus                     a new random word every clock, each bit
+                                    toggling on half of the edges
+   Corner                           TT, 0.7 V, 25 C, extracted parasitics
+   ================================ ===========================================
+
+The training share follows from the workload's short frames. Frames longer
+than the workload's lower the correlator's and the memories' activity and
+leave the datapath's unchanged.
+
+11.2 Power and IR drop
+----------------------
+
+The sign-off runs W9 give the figures below for both grades on the sustained
+section. A top's power holds its partitions', each counted with its own run's
+power. The memories have typical-only views, so the correlator's and the top's
+figures are estimates.
+
+.. table:: Power and static IR drop on the sustained section
+
+   ========== ======= ========== ========== ========== ============ ============
+   Level      Grade   Power (mW) Clock (mW) Leakage    IR drop VDD  IR drop VSS
+                                            (mW)
+   ========== ======= ========== ========== ========== ============ ============
+   meq_lane   base    25.79      2.32       0.036      0.44%        0.45%
+   meq_lane   1.5 GHz 25.64      2.22       0.069      0.50%        0.51%
+   meq_corr   base    33.69      2.32       0.543      0.42%        0.87%
+   meq_corr   1.5 GHz 35.33      2.32       0.550      0.61%        0.95%
+   meq_slice  base    159.82     2.06       0.016      0.80%        1.05%
+   meq_slice  1.5 GHz 159.19     1.95       0.016      1.02%        1.08%
+   ========== ======= ========== ========== ========== ============ ============
+
+The limit is 1.0% in a partition and 2.0% at the top (section 6). The
+correlator of the 1.5 GHz grade comes closest to its share. Its worst drop lies
+at the memories' clock buffers, which carry the memories' current from the M4
+bars. Revision B and ECO 1 draw within 0.2 mW of the base top and drop the same
+to 0.01 point.
+
+11.3 Supply grid
+----------------
+
+The grid of each level is listed below. A partition's supply pins are its M6
+straps, which the top reaches from its M9 straps through stacked vias.
+
+.. table:: Supply grid as built
+
+   ========== ===== ======== ============ ======================================
+   Level      Layer Width    Pitch a net  Use
+              (um)  (um)
+   ========== ===== ======== ============ ======================================
+   partitions M1/M2 0.018    0.54         rails along the cell rows
+   partitions M5    0.12     5.4          vertical straps over the rows
+   partitions M6    0.288    5.4          horizontal straps, the supply pins
+   partitions M4    --       --           memory bars, joined to M5
+   top        M1/M2 0.018    0.54         rails in the channels
+   top        M5    0.312    5.4          vertical straps in the channels
+   top        M8    1.6      10.8         horizontal straps in the channels
+   top        M9    1.6      9.552        vertical straps over the whole die,
+                                          the supply pins
+   ========== ===== ======== ============ ======================================
+
+The top's M9 pairs stand every 9.552 um, an eighth of the lanes' pitch of
+76.416 um, so that every lane has a pair over its middle and every channel
+between partitions has one. The stacks from M9 to a partition's M6 pins are
+four cuts wide, to spare the M7 tracks of the transmit bus over the
+partitions. The top's M5 straps are 0.312 um wide, because the partitions'
+halos leave the south channel's upper rows 7 to 10 um from the nearest M8
+strap. The rail stacks under them are two cuts wide, so that their M3 and M4
+pads take no more of the channel's tracks than with straps of 0.12 um.

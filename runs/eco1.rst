@@ -544,6 +544,39 @@ buffers of shared signals, four flops, four inverters, four written-value
 gates, four read-back gates (one with its AND), four lane gates and three
 repeaters.
 
+5.1 Run G16 on the top of release 1.4
+-------------------------------------
+
+Release 1.4 rebuilt the base top with a new supply grid (run Q3,
+``power_window.rst``), so ``make eco1`` ran the same script again on the new
+base top and on revision B made from it (run E11). The ECO's figures are listed
+below, with G15's.
+
+.. table:: ECO 1 on the base and revision B tops, G15 against G16
+
+   ============================= ================= =================
+   Figure                        G15               G16
+   ============================= ================= =================
+   Spare cells used              34 on each top    33 on each top
+   Nets routed again             69 on each top    68 on each top
+   Masks remade                  13 (M1 to M7,     13 (M1 to M7,
+                                 V1 to V6)         V1 to V6)
+   Setup WNS at SS, base / B     +8.8 / +7.9 ps    +8.9 / +8.8 ps
+   (router)
+   Hold WNS at FF, base / B      +12.9 / +12.8 ps  +18.2 / +18.2 ps
+   (router)
+   Router DRC, antennas, wiring  0, 0, 0           0, 0, 0
+   Flat timing, SS / FF, base    +6.5 / +7.4 ps    +6.5 / +11.0 ps
+   ============================= ================= =================
+
+``flow/def_layers.py`` compared each ECO's final DEF with its start: 406,822
+components on the base top and 406,824 on revision B's, none changed, and the
+same 13 layers changed as in G15, M1 to M7 and V1 to V6. The frozen tables'
+exceptions name the spare flops that G16 took (``flow/eco1_configs.py``). The
+equivalence proofs against the patched RTL and against the start, the spare
+reports, the target check and flat timing passed on both tops (runs K9 and
+X9); sign-off's figures are those of W9 (``signoff_levels.rst``, section 12).
+
 6. Proofs and checks
 ====================
 

@@ -299,3 +299,17 @@ touched. ``make check-eco`` and ``check-eco-faults`` pass;
 first sign-off run with the stale list of 29 failed its frozen check alone.
 The routed netlist is proved equal to the RTL and to the base's routed
 netlist (exit 0 both). Sign-off run W6 passes (``signoff_levels.rst``).
+
+10. Run E11 on the top of release 1.4
+=====================================
+
+Release 1.4 rebuilt the base top with a new supply grid (run Q3,
+``power_window.rst``), so ``make eco`` ran revision B's script again on that
+top, unchanged. It touched 3 of the 16,331 standard cells (3 resized, one of
+them moved by 0.108 um), against a limit of 489, and kept the outline, macros,
+pins, clock tree and taps (``make check-eco``, with its bad inputs). The moved
+cell, ``max_length12747``, replaced the four cells of E10 in the frozen table's
+exceptions (``make frozen-except``). The ECO's own report reads +17.2 ps of
+setup at SS and +18.2 ps of hold at FF; sign-off's figures are those of run W9
+(``signoff_levels.rst``, section 12).
+

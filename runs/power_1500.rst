@@ -249,12 +249,8 @@ the target check and X8 flat timing::
     meq_slice_1500: SIGNOFF OPEN meq_slice_1500 (not signed off): 28 passed; open: goals
         power_mw  fail  60.589 (at most 59.6), on the pending list
 
-.. image:: ../doc/images/meq_slice_1500_final.png
-   :width: 500
-
-The picture is L6's top, with the partitions as blocks, the spare clusters as
-purple squares and the transmit bus climbing over the correlator and the
-first lane on M7.
+The picture of L6's top that release 1.3 kept was drawn again for release
+1.4's top, whose grid changed (``power_window.rst``, section 5).
 
 The slice draws 60.59 mW, 4.24 mW (6.5%) under W7 and 0.99 mW over the goal.
 The top's run fails nothing else. Its pending row gives the figure and the
@@ -353,9 +349,9 @@ lists what the RTL could save.
 The stage recipes pass ``POWER_TEST_SCOPE`` empty: the scope table stands in
 ``tools/power.mk``, which the Makefile reads after it has expanded the stage
 rules. The layout tool then takes the scope that holds the window's input ports
-(LPN-0152 in each stage log: ``meq_slice_tb/dut/u_lane0`` for the lane), which
-is the intended one, so the layouts are as meant. The table belongs ahead of
-the stage rules; that is left to the next change of the flow.
+(each stage log names it: ``meq_slice_tb/dut/u_lane0`` for the lane), which
+is the intended one, so the layouts are as meant. Release 1.4 reads the table
+ahead of the stage rules (``power_window.rst``, section 7).
 
 6. Power that only the RTL can save
 ===================================
@@ -388,3 +384,7 @@ a later revision; release 1.3 changes no RTL.
 The memories' gate alone would take the slice from 60.59 to about 46.6 mW,
 22% under the goal. The transmit stages carry another block's bus every cycle
 and have no idle time to gate.
+
+These estimates rest on the whole run. Release 1.4 estimated them again on
+the workload's sustained section, where they save far less
+(``power_window.rst``, section 6).

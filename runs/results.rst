@@ -129,8 +129,9 @@ other delay on these ports.
    Sign-off                       SIGNOFF PASS          SIGNOFF PASS, 30       SIGNOFF PASS, 30       W6
    ============================== ===================== ====================== ====================== ========
 
-The final layouts of revision B's top, the lane and the correlator of run P1
-are drawn below (``make pictures pictures-revb``).
+The final layouts of revision B's top of run E11, made from the base top of
+release 1.4, and of the lane and the correlator of run P1 are drawn below
+(``make pictures pictures-revb``).
 
 .. image:: ../doc/images/meq_slice_revb_final.png
    :width: 600
@@ -181,15 +182,55 @@ the grade shares with the base are held at the same values.
                                                         power goal alone
    ============================== ===================== ====================================== ========
 
-3. Open items and weaknesses
+3. Release 1.4: the sustained workload
+======================================
+
+Release 1.4 takes every level's power and static IR drop over the workload's
+sustained section, where the slice takes a valid beat on every clock
+(``power_window.rst``). On the layouts of release 1.3 (run M1) both tops
+dropped more than their 2.0% on VSS, 2.03% at the base grade and 2.26% at the
+1.5 GHz grade; the partitions stayed within their 1.0%. Run Q3 rebuilt both
+tops with a new grid, and revision B and ECO 1 were rerun on the new base
+top by their scripts (E11 and G16). The partitions did not change. W9 is the
+whole sign-off run of all nine configurations, X9 and K9 the project's flat
+timing and target checks on them.
+
+.. table:: Release 1.4: targets and measured results on the sustained workload
+
+   ========================= ================== ============================= ============================= ========
+   Target                    Specification      Base grade                    1.5 GHz grade                 Run
+   ========================= ================== ============================= ============================= ========
+   Static IR drop            1% a partition, 2% lane 0.45%, corr 0.87%, top   lane 0.51%, corr 0.95%, top   W9
+                             top                1.05%; revision B 1.05%, ECO  1.08%
+                                                1 1.05%
+   Power of the slice (TT)   none set           159.82 mW; revision B 159.97, 159.19 mW                     W9
+                                                ECO 1 159.85 and 159.99
+   Power of a partition      --                 lane 25.79, corr 33.69 mW     lane 25.64, corr 35.33 mW     W9
+   Top setup WNS, SS         709 / 666 ps       +20.6 ps; revision B +23.4,   +13.6 ps                      W9
+                                                ECO 1 +11.8 and +11.7
+   Top hold WNS, FF          8 ps uncertainty   +17.5 ps; revision B +17.6,   +15.5 ps                      W9
+                                                ECO 1 +17.5 and +17.6
+   Flat timing, SS / FF      TNS 0              +6.5 / +11.0 ps at every      +6.5 / +9.0 ps                X9
+                                                revision
+   Top utilization           --                 81.12%                        80.78%                        K9
+   ECO 1 masks               the fewest         13 (M1 to M7, V1 to V6) on    --                            G16
+                                                both tops, as before
+   Global-route overflow     flow gate          top route stage 25 edges,     top route stage 22, global    Q3
+                                                global-route stage 17         route stage 24
+   Sign-off                  SIGNOFF PASS       PASS at all six runs          PASS at all three             W9
+   ========================= ================== ============================= ============================= ========
+
+The partitions' figures other than power and IR drop equal W6's and W8's, on
+the same layouts. The pilot loop stays at 14 cycles, training at 562, and the
+throughput at 4 symbols a clock at every level.
+
+4. Open items and weaknesses
 ============================
 
-The 1.5 GHz grade misses its power goal: the slice draws 60.59 mW against
-59.6 (W8), after three attempts (``power_1500.rst``). The memories draw
-16.69 mW on every clock edge, and layout reaches 35.6 mW of the rest. The top's
-sign-off run is therefore OPEN, and release 1.3's grade is not signed off.
-Gating the memories' clocks with their enables, an RTL change, would save an
-estimated 14.0 mW.
+The 1.5 GHz grade has no power goal at release 1.4. Its 59.6 mW goal was set on
+the whole-run average, in which the samples are valid on 18% of the clocks, and
+it was withdrawn with that basis. A goal on the sustained section is for a
+later release.
 
 Release 1.1's commit, 6d8de6b, does not pass the release bars: run R3 on a
 clean clone of it rebuilt every layout as W6 judged it and passed every
@@ -199,15 +240,19 @@ still held release 1.0's ``runs/signoff.csv`` (``signoff_levels.rst``, section
 ninth, ECO 1 on the base top, was stopped by a kill meant for another
 process and was run again alone (``signoff_levels.rst``, section 10).
 
-``signoff/pending`` holds six rows. One is the grade's power goal; the others
-are flow-gate items. At the base, the top's global-route stage leaves 15 edges
-one track over the reserve in the south channel, all with free tracks, and the
-correlator's one edge (usage 16 of 18) since the spare clusters; in both the
-route stage's own global route has none and detailed routing is clean. At the
-1.5 GHz grade, the lane's global-route stage reads -0.6 ps with ideal clocks
-(+6.5 ps after route), the top's leaves 2 edges over the reserve, and its
-route stage leaves 21 edges one or two tracks over, all with free tracks and
-a clean detailed route. The flow gate lists them as open.
+``signoff/pending`` holds seven rows, all flow-gate items of the project's own
+metrics check. The route stage's global route is not steady against a change
+of the top's grid: in the grid runs the south channel overflowed by 0 to 64
+edges, always one or two tracks over the reserve with free tracks left and a
+clean detailed route. At the base, the top's route stage now leaves 25 edges
+(none at release 1.3), its global-route stage 17 (15), and the correlator's
+global-route stage its one edge since the spare clusters. At the 1.5 GHz grade,
+the lane's global-route stage reads -0.6 ps with ideal clocks (+6.5 ps after
+route), the top's global-route stage reads -17.9 ps at a register-port path
+with ideal clocks (+8.7 ps after route, +13.6 ps at sign-off) and leaves 24
+edges, and its route stage 22. The flow gate lists them as open. The base
+top's route-stage overflow is new at release 1.4, so the grid change did not
+keep the route stage free of overflow there.
 
 Weaknesses that the runs show and that stay:
 
@@ -222,18 +267,25 @@ Weaknesses that the runs show and that stay:
 - ECO 1's bench exercises a training commit on held lanes, ``lms_hold``
   changed within a frame, register-port resets with the holds set, a hold
   write among back-to-back updates, a CTRL write within a frame that changes
-  ``train_en`` and ``lms_en``, a port reset that cuts a CTRL write and a core
-  reset with lanes held, each caught on a mutant of the patched RTL
-  (``eco1.rst``). A CTRL write lost to a port reset was never seen, and a core
-  reset during a CTRL write is not tested. Its gate-level runs are without
-  delays. The W6 runs of ECO 1 ran the bench before the last seven cases.
+  ``train_en`` and ``lms_en``, a port reset that cuts a CTRL write, a core
+  reset with lanes held, and a core reset in each clk cycle of a CTRL write,
+  each caught on a mutant of the patched RTL (``eco1.rst``). A CTRL write lost
+  to a port reset was never seen. A CTRL write whose request stays high through
+  a core reset and is taken again is not covered. The mutant of the last case
+  fails only 4 of its 59 trials, and which ones depends on the phase of the two
+  clocks. Its gate-level runs are without delays.
 - The router's extraction reads the top's paths a few ps faster than
   sign-off's; the top's repair keeps 8 ps of setup and 18 ps of hold in hand
   for it, margins measured, not derived. The hand-off SPEF is the router's, one
   RC corner for all three.
-- Flat hold at FF is +7.4 to +7.6 ps, at the top's input registers, and flat
-  setup on ECO 1 of revision B is +2.7 ps at ``eq_data[13]``; flat timing counts
-  port budgets from the mean arrival of all registers.
+- Flat hold at FF is +9.0 to +11.0 ps and flat setup at SS +6.5 ps at every
+  revision (X9); flat timing counts port budgets from the mean arrival of all
+  registers.
+- Power and IR drop rest on the workload's sustained section, whose short
+  frames put 40% of the clocks in training blocks. Longer frames lower the
+  correlator's activity. The top's drop analysis feeds a partition's current
+  into the middle of each of its M6 pins, and the top's grid is laid out
+  against that model (``power_window.rst``).
 - The DRC deck judges a sample of the windows (``runs/drc_seeds.rst`` for the
   sampling on release 1.0's layouts; run P1's were judged with the default
   seed only).
@@ -247,6 +299,17 @@ Weaknesses that the runs show and that stay:
 - The partitions' port budgets are still read at load in their own flow,
   without wires; their sign-off runs pass.
 - Revision B's and ECO 1's views keep the cell name ``meq_slice``.
+
+What was run for release 1.4: the power and IR checks on release 1.3's layouts
+at all nine configurations (M1); the grid runs Q1 to Q4 on copies of the
+build; the flow at commit 86ad372 (Q3) with revision B's and ECO 1's ECOs
+again on its top (E11, G16); a grade partition's placement again with the
+power scope passed, equal to L6's by hash; the nine whole sign-off runs W9
+with their figures recorded; the target checks K9, flat timing X9, the
+equivalence proofs of every level, of revision B and of ECO 1, the scan shift
+and reset X simulations, revision B's ECO checks with their bad inputs, the
+configurations against their generators, the spare reports, ECO 1's bench on
+both RTLs, eight mutants and both routed netlists, and the flow gate.
 
 What was run for release 1.3: the release-bar run R5 of release 1.2 on a
 clean clone (``signoff_levels.rst``, section 10); the power breakdown of W7,

@@ -108,6 +108,8 @@ L5    top_1500  route  1.6   0         --     --        18.3  --       --   15,3
 L6    lane_1500 route  6.5   0         -0.6   -1.1      9.0   0        0    43,835  61.4
 L6    corr_1500 route  8.0   0         11.5   0         10.2  0        0    45,353  61.7
 L6    top_1500  route  8.7   0         15.8   0         18.2  21       0    15,002  80.8
+Q3    top       route  15.0  0         29.2   0         18.2  25       0    16,331  81.1
+Q3    top_1500  route  8.7   0         -17.9  -17.9     18.0  22       0    14,389  80.8
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -163,6 +165,12 @@ give the route stage's figures; "--" marks a figure that the run's record does
 not hold. A level missing from a run kept the previous run's layout. L6's global-route
 rows are at ideal clocks, and its overflow column is the route stage's own
 (``signoff/pending``).
+
+Run Q3 is the flow at commit 86ad372, with the top's grid for the workload's
+sustained activity (``power_window.rst``). The partitions are those of P1 and
+L6, byte for byte, and the grid runs Q1, Q2, Q3a, Q3b and Q4 are recorded there.
+Its rows give the route stage's figures, with the global-route stage's at ideal
+clocks; the overflow column is the route stage's own (``signoff/pending``).
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.

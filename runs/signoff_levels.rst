@@ -459,3 +459,27 @@ The base's layouts did not change, and R5 signed them off at release 1.2.
 The test command on a clean clone of 0c17e76 with an empty home folder passed
 45 of 45 steps with exit 0, from 11:41 to 12:24 UTC (43 min, beside R6). It
 rebuilt the same three grade DEFs and the base's.
+
+12. Whole runs W9 on the sustained workload
+===========================================
+
+Runs W9 are ``signoff run signoff/NAME.toml -j 8 --record`` for all nine
+configurations, one at a time, in the repository's build. The partitions ran
+first, on the layouts of P1 and L6, then the tops of run Q3 and the ECOs made
+from the base top (``power_window.rst``). Power and IR drop are taken over the
+workload's sustained section. The verdicts were::
+
+    meq_lane: SIGNOFF PASS meq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    meq_corr: SIGNOFF PASS meq_corr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    meq_slice: SIGNOFF PASS meq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    meq_slice_revb: SIGNOFF PASS meq_slice_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+    meq_slice_eco1: SIGNOFF PASS meq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    meq_slice_revb_eco1: SIGNOFF PASS meq_slice_revb_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    meq_lane_1500: SIGNOFF PASS meq_lane_1500: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    meq_corr_1500: SIGNOFF PASS meq_corr_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    meq_slice_1500: SIGNOFF PASS meq_slice_1500: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures went into ``runs/signoff.csv``. The partitions' figures other than
+power and IR drop equal W6's and W8's. Every top's ``levels`` check read its
+partitions' W9 runs, which said PASS on the same GDS and RTL.
+
