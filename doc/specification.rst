@@ -829,8 +829,8 @@ figures are estimates.
 
 The limit is 1.0% in a partition and 2.0% at the top (section 6). The
 correlator of the 1.5 GHz grade comes closest to its share. Its worst drop lies
-at the memories' clock buffers, which carry the memories' current from the M4
-bars. Revision B and ECO 1 draw within 0.2 mW of the base top and drop the same
+at the memories' clock buffers, at the ends of rows that stop at a memory's
+halo, whose rails are fed from one side only. Revision B and ECO 1 draw within 0.2 mW of the base top and drop the same
 to 0.01 point.
 
 11.3 Supply grid

@@ -123,17 +123,21 @@ its place in um.
    Level               Rail            Whole run     Window        Worst place on the window
    =================== =============== ============= ============= ==========================================
    meq_lane            VDD / VSS       0.25%         0.44 / 0.45%  clock leaves at (37.4, 34.3), (42.8, 20.5)
-   meq_corr            VDD / VSS       0.86%         0.42 / 0.87%  memory clock buffers at (19.4, 131.2)
+   meq_corr            VDD / VSS       0.86%         0.42 / 0.87%  memory clock buffers at (19.4, 131.2), rails
    meq_slice           VDD / VSS       1.29 / 1.18%  1.77 / 2.03%  u_corr pins; rows at (136.3, 14.0)
    revision B, ECO 1   VDD / VSS       1.30 / 1.18%  1.77 / 2.03%  as meq_slice
    meq_lane_1500       VDD / VSS       0.32%         0.50 / 0.51%  clock tree at (33.3, 37.5), (37.5, 65.9)
-   meq_corr_1500       VDD / VSS       0.91%         0.61 / 0.95%  memory clock buffers at (19.4, 42.7)
+   meq_corr_1500       VDD / VSS       0.91%         0.61 / 0.95%  memory clock buffers at (19.4, 42.7), rails
    meq_slice_1500      VDD / VSS       1.11 / 1.24%  1.85 / 2.26%  u_corr pins; rows at (157.6, 14.6)
    =================== =============== ============= ============= ==========================================
 
 Every partition stays within its 1.0% at both grades. The correlator of the
-1.5 GHz grade comes closest, at 0.95% of VSS beside its memories, whose clock
-buffers draw the memories' current through the M4 bars. Every top exceeds its
+1.5 GHz grade comes closest, at 0.95% of VSS. Its worst cells are the
+memories' clock buffers at the ends of rows that stop at a memory's halo.
+Those rails are fed from one side only, by an M5 strap about 5 um away, and
+5.4 of the 6.7 mV lie on the M1 and M2 rails. In the lane, the cells under the
+M5 straps see 1.5 mV and the clock buffers midway between two straps 3.2 mV,
+so the rails carry half of its drop and the stacks and straps the rest. Every top exceeds its
 2.0%, on VSS, by 0.03 points at the base grade and 0.26 at the 1.5 GHz grade.
 
 3. Causes and plan
