@@ -309,7 +309,11 @@ with their figures recorded; the target checks K9, flat timing X9, the
 equivalence proofs of every level, of revision B and of ECO 1, the scan shift
 and reset X simulations, revision B's ECO checks with their bad inputs, the
 configurations against their generators, the spare reports, ECO 1's bench on
-both RTLs, eight mutants and both routed netlists, and the flow gate.
+both RTLs, eight mutants and both routed netlists, and the flow gate; and the release bars R7 on a clean clone of commit d9a85d9,
+where all nine runs gave SIGNOFF PASS and the own checks passed, the grade's
+top and the own checks repeated in the same clone after the disk had filled
+(``signoff_levels.rst``, section 13), with the test command beside it (45
+steps passed).
 
 What was run for release 1.3: the release-bar run R5 of release 1.2 on a
 clean clone (``signoff_levels.rst``, section 10); the power breakdown of W7,

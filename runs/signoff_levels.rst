@@ -483,3 +483,55 @@ The figures went into ``runs/signoff.csv``. The partitions' figures other than
 power and IR drop equal W6's and W8's. Every top's ``levels`` check read its
 partitions' W9 runs, which said PASS on the same GDS and RTL.
 
+13. Release run R7 of release 1.4
+=================================
+
+Run R7 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=4`` on
+a clean clone of commit d9a85d9, release 1.4, with an empty home folder and the
+locked limits beside the clone. It started from an empty build folder at 15:58
+UTC and ended at 17:58 UTC with exit 2. The disk of the machine filled up while
+the 1.5 GHz grade's top was being judged: its sign-off run stopped with a
+crash on a write, and the project's own checks that followed could not create
+their folders. Neither is a finding on the design. After space was freed, the
+top's run was repeated alone in the same clone with the same flags (``signoff
+run signoff/meq_slice_1500.toml --release -j 8``, 18:19 to 18:35 UTC, exit 0),
+and the own checks of ``make signoff`` were run again there with the same
+targets (18:19 to 18:27 UTC, exit 0 for the base and for the grade). The
+verdicts were::
+
+    meq_lane: SIGNOFF PASS meq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    meq_corr: SIGNOFF PASS meq_corr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    meq_slice: SIGNOFF PASS meq_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    meq_slice_revb: SIGNOFF PASS meq_slice_revb: 31 passed; not applicable: antenna, rebuilt, faults
+    meq_slice_eco1: SIGNOFF PASS meq_slice_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    meq_slice_revb_eco1: SIGNOFF PASS meq_slice_revb_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    meq_lane_1500: SIGNOFF PASS meq_lane_1500: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    meq_corr_1500: SIGNOFF PASS meq_corr_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    meq_slice_1500: SIGNOFF PASS meq_slice_1500: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every run ends in SIGNOFF PASS with the release bars, so release 1.4 passes
+them at all nine configurations. The lock, record and levels checks passed.
+The nine final DEFs equal W9's byte for byte::
+
+    b17bb5edf07b8c13f9af49224f961a07e06f1bc23a6ffc5888cb1d6530cdf742  meq_lane
+    c432d98229d9f352da713d50a756aceece1afdde62c777bda4238a3f1e74dc40  meq_corr
+    e8fd2c0f9f90d84558045ead889161f12e2e352f2a67913bdb80e1b71861d7f3  meq_slice
+    9da276577ce19be93127f674dc41ac9c316470414c8d4d5723acace4507c97ee  meq_slice_revb
+    76ca965c39728d0bd594520b536b0dfc9c51bac1b0d45fcf2adaf1d35d49ecdb  meq_slice_eco1
+    dd69fcedc87c72c3cb2a882a153b5656fc185e75b73e723d92615bb3c23a0d5a  meq_slice_revb_eco1
+    2d268031f54d2bcb4e63b04cddafea77a225f4b459173cf8dcda66e37ca9a0fb  meq_lane_1500
+    a617ccd843c8589d16f3eb2baf5f1b2a52f682c397d918bde5178a2cc9e2dfe2  meq_corr_1500
+    5f8e1ae253817f9614b3f0db7881b0c1a9b90c5ff8b3329e59279661aba79ec4  meq_slice_1500
+
+The partitions' DEFs are those of releases 1.2 and 1.3; the tops and the ECOs
+changed with the grid of release 1.4. The own checks all passed: the target
+checks, flat timing (+6.5 ps at SS at every revision and grade, +11.0 ps at
+FF in the base and its revisions, +9.0 ps in the grade), the equivalence
+proofs, the scan shift on 4, 4 and 24 chains, reset X at both phases,
+revision B's ECO checks with their bad inputs and its frozen list, the
+configurations against their generators, ECO 1's bench on both RTLs, its eight
+mutants and both routed netlists, and the spare reports.
+
+The test command on a clean clone of d9a85d9 with an empty home folder passed
+45 of 45 steps with exit 0, from 15:58 to 16:31 UTC, beside R7.
+
