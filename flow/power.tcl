@@ -33,6 +33,15 @@ switch $stage {
 # random. Each of their output pins takes its own activity and duty in the RTL run of the workload instead.
 # The memories are marked as memories in their Liberty, not as macros.
 source $::env(POWER_ACTIVITY)
+# The report takes the section of the run that the dump holds, as sign-off takes [power] from_ns and to_ns.
+if {![info exists workload_window]} {
+    error "power: $::env(POWER_ACTIVITY) names no window of the workload run"
+}
+set window_text [format "%s %.3f to %s %.3f ns, %d cycles of %s" \
+    [dict get $workload_window from] [dict get $workload_window from_ns] \
+    [dict get $workload_window to] [dict get $workload_window to_ns] \
+    [dict get $workload_window cycles] [dict get $workload_window clock]]
+puts "Window: $window_text, $power_vcd"
 set macro_cells [concat [get_cells -quiet -filter "is_macro == 1"] [get_cells -quiet -filter "is_memory == 1"]]
 set macro_pins 0
 foreach cell $macro_cells {
@@ -130,6 +139,7 @@ set handle [open $out.txt w]
 puts $handle "$level, $stage at TT"
 puts $handle [format "%-15s %s" Parasitics $parasitics]
 puts $handle [format "%-15s %.3f ns at %s" Workload $workload_ns $power_scope]
+puts $handle [format "%-15s %s" Window $window_text]
 puts $handle [format "%-15s %d, from the RTL run" "Macro outputs" $macro_pins]
 puts $handle ""
 puts $handle [format "%-14s %10s %10s %10s %10s" Group Internal Switching Leakage Total]
@@ -153,4 +163,5 @@ if {[llength $partitions]} {
 }
 close $handle
 
-puts "power: $level at $stage, [format %.4f $total_mw] mW"
+puts "power: $level at $stage, [format %.4f $total_mw] mW over [format %.3f [dict get $workload_window from_ns]]\
+ to [format %.3f [dict get $workload_window to_ns]] ns, [dict get $workload_window cycles] cycles"

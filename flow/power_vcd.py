@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import re
 import sys
 
@@ -176,13 +177,28 @@ def read_activity(path, scope):
     return bits, time * scale
 
 
+def dump_window(path):
+    """The window that a span of a dump names in its header, or None for a whole run"""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith('$comment window '):
+                return dict(word.split('=', 1) for word in line.split()[2:-1])
+            if line.startswith('$enddefinitions'):
+                return None
+    return None
+
+
 def write_activity(args):
     bits, span_ns = read_activity(args.vcd, args.scope)
     if args.macro and not bits:
         fail(f'no macro outputs under {args.scope} in {args.vcd}')
     cycles = span_ns / args.period
+    window = dump_window(args.vcd)
     with open(args.out, 'w') as handle:
         handle.write(f'set workload_ns {span_ns:.3f}\n\n')
+        if window:
+            handle.write('# The section of the run that the dump holds, from the figures of its log\n')
+            handle.write('set workload_window {' + ' '.join(f'{key} {value}' for key, value in window.items()) + '}\n\n')
         handle.write(f'# {len(bits)} macro output pins, transitions per {args.period} ns cycle and duty\n')
         handle.write('set macro_activity {\n')
         for pin, bit in bits.items():
@@ -266,6 +282,134 @@ def write_window(args):
 
 
 # ============================================================================
+# Span of a dump between two figures of its run
+# ============================================================================
+
+FIGURE = re.compile(r'^FIGURE\s+(\S+)\s+(.*?)\s*$')
+
+
+def read_figures(path, names):
+    """The values of the named FIGURE lines of a bench log, in ns or cycles; each must be there once"""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f'cannot read the run log {path}: {error.strerror}')
+    found = {}
+    for line in text.splitlines():
+        match = FIGURE.match(line)
+        if match and match.group(1) in names:
+            found.setdefault(match.group(1), []).append(match.group(2))
+    values = {}
+    for name in names:
+        if name not in found:
+            fail(f'no FIGURE {name} in {path}')
+        if len(set(found[name])) > 1:
+            fail(f'FIGURE {name} has {len(found[name])} values in {path}: {", ".join(found[name])}')
+        try:
+            value = float(found[name][0])
+        except ValueError:
+            value = float('nan')
+        if not math.isfinite(value) or value < 0:
+            fail(f'FIGURE {name} of {path} is not a time or count: {found[name][0]!r}')
+        values[name] = value
+    return values
+
+
+def write_span(args):
+    """The dump between the times of two figures of its run's log, from time 0, with the values at the
+    start, and the clock's rises in it"""
+    names = [args.start, args.end] + ([args.count] if args.count else [])
+    figures = read_figures(args.log, names)
+    from_ns, to_ns = figures[args.start], figures[args.end]
+    if to_ns <= from_ns:
+        fail(f'{args.end} {to_ns:.3f} ns is not after {args.start} {from_ns:.3f} ns in {args.log}')
+
+    with open(args.vcd) as handle:
+        lines = handle.read().splitlines()
+    header_end = next((index for index, line in enumerate(lines) if line.startswith('$enddefinitions')), None)
+    if header_end is None:
+        fail(f'no end of definitions in {args.vcd}')
+    tick_ns = None
+    clocks = set()
+    stack = []
+    for line in lines[:header_end]:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == '$timescale':
+            match = re.search(r'(\d+)\s*(s|ms|us|ns|ps|fs)\b', ' '.join(words))
+            if match:
+                tick_ns = int(match.group(1)) * {'s': 1e9, 'ms': 1e6, 'us': 1e3, 'ns': 1.0,
+                                                 'ps': 1e-3, 'fs': 1e-6}[match.group(2)]
+        elif words[0] == '$scope':
+            stack.append(words[2])
+        elif words[0] == '$upscope':
+            stack.pop()
+        elif words[0] == '$var' and '.'.join(stack) == args.scope and words[4] == args.clock:
+            clocks.add(words[3])
+    if tick_ns is None:
+        fail(f'no timescale in {args.vcd}')
+    if not clocks:
+        fail(f'no port {args.clock} under {args.scope} in {args.vcd}')
+
+    # The window holds the changes at its start and none at its end: [start, end).
+    start = round(from_ns / tick_ns)
+    end = round(to_ns / tick_ns)
+    values = {}
+    body = []
+    time = 0
+    last = 0
+    clock = None
+    rises = 0
+    for line in lines[header_end + 1:]:
+        words = line.split()
+        if not words or words[0] in ('$dumpvars', '$dumpall', '$dumpon', '$dumpoff', '$end'):
+            continue
+        if words[0][0] == '#':
+            time = last = int(words[0][1:])
+            if time >= end:
+                break
+            if time >= start:
+                body.append(f'#{time - start}')
+            continue
+        if words[0][0] in 'bBrR':
+            code, value = words[1], words[0]
+        else:
+            code, value = words[0][1:], words[0][0]
+        if code in clocks:
+            if time >= start and value == '1' and clock != '1':
+                rises += 1
+            clock = value
+        if time < start:
+            values[code] = value
+        else:
+            body.append(line)
+    if last < end:
+        fail(f'{args.vcd} ends at {last * tick_ns:.3f} ns, before {args.end} {to_ns:.3f} ns')
+    if args.count and rises != round(figures[args.count]):
+        fail(f'{rises} rises of {args.clock} from {args.start} to {args.end}, '
+             f'against FIGURE {args.count} {figures[args.count]:g} in {args.log}')
+    if body and body[0] == '#0':
+        body = body[1:]
+
+    window = (f'from={args.start} to={args.end} from_ns={from_ns:.3f} to_ns={to_ns:.3f} '
+              f'cycles={rises} clock={args.clock}')
+    with open(args.out, 'w') as handle:
+        handle.write('\n'.join(lines[:header_end]) + '\n')
+        handle.write(f'$comment window {window} $end\n')
+        handle.write(lines[header_end] + '\n')
+        handle.write('#0\n$dumpvars\n')
+        for code, value in values.items():
+            handle.write(f'{value} {code}\n' if len(value) > 1 else f'{value}{code}\n')
+        handle.write('$end\n')
+        handle.write('\n'.join(body) + '\n' if body else '')
+        handle.write(f'#{end - start}\n')
+    print(f'power_vcd: {from_ns:.3f} to {to_ns:.3f} ns ({args.start} to {args.end} of {args.log}), '
+          f'{rises} rises of {args.clock}')
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 
@@ -295,11 +439,23 @@ def main():
     window.add_argument('--period', type=float, required=True, help='clk period in ns')
     window.add_argument('--out', required=True)
 
+    span = commands.add_parser('span', help='the dump between the times of two figures of its run')
+    span.add_argument('--vcd', required=True)
+    span.add_argument('--log', required=True, help='log of the run whose FIGURE lines give the times in ns')
+    span.add_argument('--start', required=True, help='figure of the window\'s start in ns')
+    span.add_argument('--end', required=True, help='figure of the window\'s end in ns, left out')
+    span.add_argument('--count', help='figure of the clock rises in the window, checked')
+    span.add_argument('--scope', required=True)
+    span.add_argument('--clock', default='clk', help='port whose rises are counted')
+    span.add_argument('--out', required=True)
+
     args = parser.parse_args()
     if args.command == 'dump':
         write_dump(args)
     elif args.command == 'window':
         write_window(args)
+    elif args.command == 'span':
+        write_span(args)
     else:
         write_activity(args)
 
