@@ -50,9 +50,25 @@ $(BUILD)/$(1)/workload/ports.vcd: $(POWER_BENCH) $(wildcard tests/cases/workload
 	$(PYTHON_EXE) flow/power_vcd.py activity --vcd $$@ --scope $(POWER_SCOPE_$(call design_of,$(1))) \
 	  --period $(call power_period,$(1)) $(if $(POWER_MACROS_$(call design_of,$(1))),--macro) --out $$(dir $$@)activity.tcl \
 	  || { rm -f $$@; exit 1; }
+
+# activity.tcl holds the macros' activity over the whole run; the report reads stream.tcl, of the sustained
+# section below. The run's log, written beside its dump, carries the bench's figures.
+$(BUILD)/$(1)/workload/sim.log: $(BUILD)/$(1)/workload/ports.vcd ;
 endef
 
 $(foreach level,$(ALL_LEVELS),$(eval $(call power_workload,$(level))))
+
+# The power report takes the workload's sustained section, as sign-off does ([power] from_ns and to_ns): from
+# the edge that takes the first valid beat, FIGURE stream_start_ns of the run's log, up to FIGURE stream_end_ns,
+# each clock rise in it counted and checked against FIGURE stream_cycles. A log without them fails the report.
+# The macros' outputs take their activity from the same section (stream.tcl).
+POWER_WINDOW := --start stream_start_ns --end stream_end_ns --count stream_cycles
+$(BUILD)/%/workload/stream.vcd: $(BUILD)/%/workload/ports.vcd $(BUILD)/%/workload/sim.log flow/power_vcd.py tools/power.mk
+	$(PYTHON_EXE) flow/power_vcd.py span --vcd $< --log $(dir $<)sim.log $(POWER_WINDOW) \
+	  --scope $(POWER_SCOPE_$(call design_of,$*)) --out $@ || { rm -f $@ $(dir $@)stream.tcl; exit 1; }
+	$(PYTHON_EXE) flow/power_vcd.py activity --vcd $@ --scope $(POWER_SCOPE_$(call design_of,$*)) \
+	  --period $(call power_period,$*) $(if $(POWER_MACROS_$(call design_of,$*)),--macro) --out $(dir $@)stream.tcl \
+	  || { rm -f $@ $(dir $@)stream.tcl; exit 1; }
 
 # The layout stages price the power of the first 2,048 cycles from the first valid beat, since the run
 # starts with a long stretch of register accesses and placement reads 2,048 cycles at most.
@@ -74,12 +90,12 @@ POWER_AS_BUILT ?=
 power_layout = $(if $(POWER_AS_BUILT),,$(call power_input_$(2),$(1)) $(BLOCK_FILES_$(1)))
 
 define power_rule
-$(BUILD)/$(1)/$(2).power.txt: $(BUILD)/$(1)/workload/ports.vcd $(call power_layout,$(1),$(2)) $(call power_partitions,$(1)) \
+$(BUILD)/$(1)/$(2).power.txt: $(BUILD)/$(1)/workload/stream.vcd $(call power_layout,$(1),$(2)) $(call power_partitions,$(1)) \
                               flow/power.tcl tools/hooks/power_profile.tcl $(FLOW_COMMON)
 	@start=$$$$(date +%s.%N); \
 	$(PNR_ENV) CORNER=TT POWER_LEVEL=$(1) POWER_STAGE=$(power_database_$(2)) POWER_OUT=$(BUILD)/$(1)/$(2).power \
-	  POWER_VCD=$(BUILD)/$(1)/workload/ports.vcd POWER_SCOPE=$(subst .,/,$(POWER_SCOPE_$(call design_of,$(1)))) \
-	  POWER_ACTIVITY=$(BUILD)/$(1)/workload/activity.tcl \
+	  POWER_VCD=$(BUILD)/$(1)/workload/stream.vcd POWER_SCOPE=$(subst .,/,$(POWER_SCOPE_$(call design_of,$(1)))) \
+	  POWER_ACTIVITY=$(BUILD)/$(1)/workload/stream.tcl \
 	  $(PNR_RUN) -log $(BUILD)/$(1)/$(2).power.log flow/power.tcl > /dev/null \
 	  || { rm -f $$@; tail -n 20 $(BUILD)/$(1)/$(2).power.log; exit 1; }; \
 	seconds=$$$$(echo "$$$$start $$$$(date +%s.%N)" | awk '{ printf "%.1f", $$$$2 - $$$$1 }'); \
