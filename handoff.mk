@@ -25,7 +25,7 @@ set_title_$(1)    = $(1)
 set_dir_$(1)      = $(BUILD)/$(1)
 set_db_$(1)       = $(BUILD)/$(1)/6_final.gds
 set_final_$(1)    = $(BUILD)/$(1)/6_final.gds
-set_sdc_$(1)      = constraints/$(1).sdc
+set_sdc_$(1)      = $(call level_sdc,$(1))
 set_views_$(1)    = $(BUILD)/$(1)/$(1)
 endef
 $(foreach level,$(BASE_LEVELS),$(eval $(call base_set,$(level))))
@@ -39,7 +39,7 @@ set_title_$(1)    = $(call design_of,$(1)) 1.5 GHz grade
 set_dir_$(1)      = $(BUILD)/$(1)
 set_db_$(1)       = $(BUILD)/$(1)/6_final.gds
 set_final_$(1)    = $(BUILD)/$(1)/6_final.gds
-set_sdc_$(1)      = constraints/$(call design_of,$(1)).sdc constraints/grades.tcl
+set_sdc_$(1)      = $(call level_sdc,$(1))
 set_views_$(1)    = $(BUILD)/$(1)/$(call design_of,$(1))
 set_grade_$(1)    = $(call grade_of,$(1))
 endef

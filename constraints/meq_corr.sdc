@@ -85,6 +85,9 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The memories have only a typical view, so they carry twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+# The memories have only a typical view. Their delays and checks are scaled as the kit's own sequential
+# cells scale between corners (specification, Memories), one early and one late figure for every corner.
+set memory_derates_file [file join [file dirname [info script]] memory_derates.tcl]
+if {![file exists $memory_derates_file]} { set memory_derates_file constraints/memory_derates.tcl }
+source $memory_derates_file
+derate_memories

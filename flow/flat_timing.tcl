@@ -5,6 +5,7 @@
 set ::env(DESIGN)    meq_slice
 set ::env(BUILD_DIR) build/meq_slice
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/memory_paths.tcl
 
 if {![info exists ::env(CORNER)] || $::env(CORNER) ni {SS FF}} {
     error "flat timing: CORNER must be SS or FF, one corner a session"
@@ -149,13 +150,13 @@ foreach mode $modes {
 unset ::SIGNOFF_MODE
 
 # The slice's SDC derates cells and nets by 5% but not the memories inside u_corr, whose views are typical
-# only; they take 10% here, as in the correlator's own constraints. An empty match would derate every cell.
-set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32}]
-if {[llength $memories] != 2} { error "flat timing: the memories' Liberty cells are not loaded" }
+# only. They take the correlator's own scaling here, from the same file.
+set memory_derates $root_dir/constraints/memory_derates.tcl
+if {[info exists ::env(MEMORY_DERATES)]} { set memory_derates [file normalize $::env(MEMORY_DERATES)] }
+source $memory_derates
 foreach mode $modes {
     set_mode $mode
-    set_timing_derate -early 0.90 -cell_delay $memories
-    set_timing_derate -late  1.10 -cell_delay $memories
+    derate_memories
     foreach clock [all_clocks] {
         if {![get_property $clock is_propagated]} {
             error "flat timing: clock [get_name $clock] is ideal in $mode"
@@ -347,6 +348,17 @@ foreach mode $modes {
             append line [format " %9.1f" $worst]
         }
         note $line
+    }
+
+    # Memory paths inside u_corr
+    note ""
+    note [format "%-8s %9s %9s   worst slack of the memories' paths, ps" memory setup hold]
+    dict for {group pair} [memory_path_slacks $scene] {
+        lassign $pair setup hold
+        if {$setup eq "none" || $hold eq "none"} { error "flat timing: no memory $group path in $scene" }
+        dict set figures setup_wns_memory_${group}_$scene $setup
+        dict set figures hold_wns_memory_${group}_$scene  $hold
+        note [format "%-8s %9.1f %9.1f" $group $setup $hold]
     }
 
     # Latency by level
