@@ -113,7 +113,7 @@ content of its inputs changes.
                                 ``build/handoff``
    ``make pictures``            pictures of the final levels in ``doc/images``;
                                 ``pictures-revb`` for revision B
-   ``make eco1-bench-mutants``  ECO 1's bench on eight mutants of the patched
+   ``make eco1-bench-mutants``  ECO 1's bench on ten mutants of the patched
                                 RTL, each caught by its own run
    ``make eco1-bench-gates``    ECO 1's bench on both ECO 1 routed netlists
    ``make GRADE=1500 ...``      the same stage and check targets for the 1.5 GHz
