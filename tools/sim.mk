@@ -157,7 +157,8 @@ eco1_verdict = if tail -n 1 $(1) | grep -q '^BENCH PASS'; then verdict=pass; \
 # Its other runs may pass or fail with a mismatch. The unbroken copy must pass every run.
 ECO1_MUTANTS                             := commit_skips_held hold_at_marker hold_port_reset \
                                             ctrl_write_drops_updates lms_en_at_marker hold_cut_write \
-                                            hold_core_reset hold_core_cut
+                                            hold_core_reset hold_core_cut port_cut_write_taken \
+                                            hold_reset_late
 ECO1_MUTANT_RUN_commit_skips_held        := commit_phase
 ECO1_MUTANT_RUN_hold_at_marker           := offsets
 ECO1_MUTANT_RUN_hold_port_reset          := reset_port
@@ -166,6 +167,8 @@ ECO1_MUTANT_RUN_lms_en_at_marker         := commit_phase
 ECO1_MUTANT_RUN_hold_cut_write           := reset_transfer
 ECO1_MUTANT_RUN_hold_core_reset          := reset_core
 ECO1_MUTANT_RUN_hold_core_cut            := reset_transfer
+ECO1_MUTANT_RUN_port_cut_write_taken     := reset_transfer
+ECO1_MUTANT_RUN_hold_reset_late          := reset_transfer
 ECO1_MUTANT_DIR                           = $(SIM_DIR)/eco1/mutants
 ECO1_MUTANT_PATCHES                       = $(foreach mutant,$(ECO1_MUTANTS),eco/eco1_mutants/$(mutant).patch)
 
