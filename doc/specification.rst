@@ -589,10 +589,64 @@ The correlator has pins on its south edge only.
 ===========
 
 The three 256x64 memories are ``fakeram_256x64`` and the 256x32 is
-``fakeram7_256x32``, each behind a wrapper. Both have a typical-only timing view,
-so their timing is derated by 10% and every figure that rests on them is an
-estimate. Their pins are all on one edge at M4 and need about 50 ps of hold at
-every corner.
+``fakeram7_256x32``, each behind a wrapper. Their pins are all on one edge at
+M4. Both have one timing view, at TT, 0.7 V and 25 C: a clock-to-output delay
+of 218 ps, and setup and hold of 50 ps on every input. Every figure that rests
+on them is an estimate.
+
+7.1 Timing at the slow and fast corners
+---------------------------------------
+
+The memories' delays and checks are scaled at SS and FF as the kit's own
+sequential cells scale between those corners and TT. The ratios are read from
+the flip-flops, latches and clock gates of the kit's sequential libraries in
+the three flavours that the levels use (LVT, RVT and SLVT), over the slews and
+loads that the memory pins see in the correlator's final layouts at both grades
+and all three corners: a clock slew of 13.1 to 26.6 ps, a data slew of 9.5 to
+270.4 ps and a read-data load of 0.82 to 26.8 fF. The clock-to-output ratio is
+taken at every point of a 9 x 9 mesh over the clock slew and the load. A setup
+or hold ratio is that of the table's largest value over the data and clock
+slews. Tables under 20 ps at TT are left out, because a check of a few ps is
+the difference of two internal delays and its ratio says nothing about a 50 ps
+check (with them, the largest hold ratio is 2.52, from 7.4 to 18.6 ps).
+
+The worst ratios against TT are listed below.
+
+.. table:: Ratios of the kit's sequential cells to TT
+
+   =============== ================================ ================================
+   Quantity        Largest at SS                    Least at FF
+   =============== ================================ ================================
+   Clock-to-output 1.579 (RVT DLLx1, clock to Q)    0.684 (RVT DLLx1, clock to Q)
+   Setup           1.635 (LVT SDFHx4, SE)           0.497 (RVT)
+   Hold            1.518 (SLVT DFFHQNx3, D)         0.911 (SLVT); largest 1.121
+   =============== ================================ ================================
+
+The flow times SS and FF in one session with one SDC for each mode, so a derate
+holds for both corners. One early and one late figure therefore serve every
+corner, each at least as hard as that corner's own. A delay takes the 5% OCV on
+its ratio and never less than the sign-off's 10% for a typical-only view. A
+setup check is lengthened by the SS ratio, and a hold check by the largest hold
+ratio at either corner, so it is never shorter than the typical figure. The
+factors are listed below.
+
+.. table:: Memory derates at every corner
+
+   ============================ ======== ====================== ===============
+   Derate                       Factor   Rule                   Result
+   ============================ ======== ====================== ===============
+   Delay, late                  1.658    1.579 x 1.05, >= 1.10  218 -> 361 ps
+   Delay, early                 0.649    0.684 x 0.95, <= 0.90  218 -> 141 ps
+   Setup check (late check)     1.635    SS ratio, >= 1         50 -> 81.8 ps
+   Hold check (early check)     1.518    largest ratio, >= 1    50 -> 75.9 ps
+   ============================ ======== ====================== ===============
+
+The cost of one set is some pessimism: at FF a setup path reads the SS delay,
+and at SS a hold path reads the FF delay and the SS hold. The output slew of
+the view is not scaled. The factors are written by ``flow/memory_derates.py``
+into ``constraints/memory_derates.tcl``, the one source that the correlator's
+constraints, the flow's scenes, the partition views, flat timing and the
+hand-off all read.
 
 8. Revision B
 =============

@@ -5,7 +5,7 @@
 """Write the names of the cells that the ECO moved into the sign-off configuration of revision B.
 
 The ECO's check against its start writes one row for every cell that the ECO added, resized or moved. A cell
-whose place or orientation changed breaks the frozen placement, so its name goes into the ``except`` list of
+of the start whose place or orientation changed breaks the frozen placement, so its name goes into the ``except`` list of
 the ``[frozen]`` table, between two marker lines, beside the moved pins' names. With --check the file is only
 compared, and the script exits with 1 when the list in it differs from the record.
 """
@@ -35,7 +35,11 @@ def moved_cells(record):
         before = (row["x_before"], row["y_before"], row["orient_before"])
         after = (row["x_after"], row["y_after"], row["orient_after"])
         if "" in before:
-            sys.exit(f"frozen_except: {row['instance']} is not in the start; an added cell needs its own entry")
+            # A cell that the ECO added has no place in the start to keep, so only a removed one would need
+            # an entry; sign-off's frozen check judges both.
+            if row.get("change") != "added" or "" in after:
+                sys.exit(f"frozen_except: {row['instance']} has no place in the start and is not an added cell")
+            continue
         if before != after:
             names.append(row["instance"])
     return sorted(names)
