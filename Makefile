@@ -280,16 +280,20 @@ check-targets-eco1: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $
 	    $(PNR_RUN) -log $(BUILD)/targets_$$set/check_targets.log flow/check_targets.tcl > /dev/null || exit 1; \
 	done
 
+# Every set and corner runs, and the target fails after them if any failed.
 flat-timing-eco1: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds) $(ECO1_TOP_eco1).gds $(ECO1_TOP_revb_eco1).gds
+	status=0; \
 	for set in eco1 revb_eco1; do \
 	  mkdir -p $(BUILD)/flat_$$set; \
 	  top=$(BUILD)/meq_slice_$$set/6_final; \
 	  sdc=$$(case $$set in eco1) echo constraints/meq_slice.sdc;; *) echo constraints/meq_slice_revb.sdc;; esac); \
 	  for corner in SS FF; do \
 	    CORNER=$$corner OUT_DIR=$(BUILD)/flat_$$set LEVELS_DIR=$(BUILD) TOP_NETLIST=$$top.v TOP_SPEF=$$top.spef \
-	      TOP_SDC=$$sdc $(PNR_RUN) -log $(BUILD)/flat_$$set/flat_$$corner.log flow/flat_timing.tcl > /dev/null || exit 1; \
+	      TOP_SDC=$$sdc $(PNR_RUN) -log $(BUILD)/flat_$$set/flat_$$corner.log flow/flat_timing.tcl > /dev/null \
+	      || { echo "flat timing of $$set at $$corner failed"; status=1; }; \
 	  done; \
-	done
+	done; \
+	exit $$status
 
 eco1-configs:
 	$(PYTHON_EXE) flow/eco1_configs.py --check

@@ -434,8 +434,12 @@ for {set k 0} {$k < 4} {incr k} {
     set readback($k) [take_spare {OR2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R} $rx $ry]
 }
 
-set ctrl_write_copy [buffer_near_driver $ctrl_write eco1_ctrl_write]
-lassign [[[driver $ctrl_write_copy] getInst] getLocation] ex ey
+# Two spares beside the enable's driver share the four hold registers' SE pins, two each. One spare for all
+# four drove 29 fF across the die with a 228 ps edge and missed setup by 29.5 ps (run G17).
+set ctrl_write_copy [dict create]
+foreach pair {0 1} {
+    dict set ctrl_write_copy $pair [buffer_near_driver $ctrl_write eco1_ctrl_write_$pair]
+}
 
 # Address 1 decoded from the access address registers' QN (the complements of the bits): bit 0 set, bits 1
 # to 7 clear. An AO22 whose B inputs stay on their tie, or an AO21 whose B does, serves as an AND2; the
@@ -530,7 +534,9 @@ foreach k {3 0 2 1} {
     set data     [new_net eco1_lms_hold_d_$k]
     set leaf     [nearest_leaf $fx $fy]
     wire_pin $flop CLK $leaf
-    wire_pin $flop SE [carry $ctrl_write_copy $ex $ey $fx $fy eco1_ctrl_write_$k]
+    set enable [dict get $ctrl_write_copy [expr {$k % 2}]]
+    lassign [[[driver $enable] getInst] getLocation] ex ey
+    wire_pin $flop SE [carry $enable $ex $ey $fx $fy eco1_ctrl_write_$k]
     wire_pin $flop D $hold
     wire_pin $flop QN $hold_n
     record_spare $flop "lms_hold\[$k\] register: SE the CTRL write enable, SI the written value, D the held value;\
@@ -678,6 +684,7 @@ dict for {name state} $final_cells {
 }
 
 set failures {}
+set slack_misses {}
 if {$violations > 0}          { lappend failures "$violations router DRC violations" }
 if {$antennas > 0}            { lappend failures "$antennas antenna violations" }
 if {$wiring > 0}              { lappend failures "$wiring wiring faults" }
@@ -721,8 +728,9 @@ source $hooks_dir/extract_timing.tcl
 set timing [scene_figures]
 dict for {name value} $timing {
     if {![string is double -strict $value]} { lappend failures "unparsed figure $name: $value" ; continue }
-    if {[string match setup_wns_* $name] && $value < 0} { lappend failures "setup misses at $name: $value ps" }
-    if {[string match hold_wns_* $name] && $value < 0}  { lappend failures "hold misses at $name: $value ps" }
+    if {([string match setup_wns_* $name] || [string match hold_wns_* $name]) && $value < 0} {
+        lappend slack_misses $name $value
+    }
 }
 
 # The change's own paths: into and out of the new registers, and into the lanes' enables
@@ -755,6 +763,24 @@ dict for {name value} $figures {
 }
 close $metrics
 
+# A slack miss that signoff/pending lists under flow_<folder>_<figure>, as the flow gate's are, is reported as
+# open and the results are written; any other miss, and every other failure, stops the run.
+set pending_keys {}
+if {[file readable $root_dir/signoff/pending]} {
+    set handle [open $root_dir/signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(flow_\S+)} $line -> key]} { lappend pending_keys $key }
+    }
+    close $handle
+}
+foreach {name value} $slack_misses {
+    set key flow_[file tail $eco_dir]_$name
+    if {$key in $pending_keys} {
+        puts "eco1: open $name $value ps (pending $key)"
+    } else {
+        lappend failures "[lindex [split $name _] 0] misses at $name: $value ps, not in signoff/pending as $key"
+    }
+}
 if {[llength $failures]} {
     error "eco1: [join $failures {; }]"
 }

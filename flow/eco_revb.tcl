@@ -51,6 +51,9 @@ unset ::SIGNOFF_MODE
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The start's own worst hold at FF, with revision B's constraints
+set start_hold [tcl::mathfunc::min {*}[lmap mode $scene_modes { worst_slack -min -scene [scene_name $mode FF] }]]
+
 # ============================================================================
 # Start state
 # ============================================================================
@@ -208,6 +211,10 @@ set routed [scene_figures]
 set setup_target 16
 set hold_target $cts(hold_margin)
 if {[info exists route(hold_margin)]} { set hold_target $route(hold_margin) }
+# The ECO restores the hold that it found: a start whose own route stage ended under the margin is not
+# finished here, since repair among held cells then pads hundreds of other paths (run E12).
+if {$start_hold < $hold_target} { set hold_target [expr {max(0.0, floor($start_hold * 10.0) / 10.0)}] }
+puts [format "eco: start hold %.1f ps at FF, hold target %.1f ps" $start_hold $hold_target]
 set repair_setup 0
 set repair_hold  0
 dict for {name value} $routed {

@@ -29,10 +29,10 @@ set floorplan(growth)      1.103
 set floorplan(rows)        518
 set floorplan(macro_halo)  1.0
 set floorplan(margin)      1.08
-# 1.5 GHz grade: the base's outline (specification, Speed grades), not one sized from the grade's netlist
-if {$grade eq "1500"} {
-    set floorplan(die_width) 102.870
-}
+# The outline stays that of release 1.1, around which the top's floorplan and pins are laid out, at both grades
+# (specification, Speed grades). Synthesis reads the memories' scaled timing since release 1.5 and gives a
+# larger netlist, which would otherwise size a wider die (run N1).
+set floorplan(die_width) 102.870
 
 # The tap bus leaves from the east half of the south edge towards the lanes.
 set pins(bands) {
@@ -95,13 +95,14 @@ set scan(columns)    8
 set cts(max_skew)    30
 set cts(max_slew)    50
 set cts(hold_margin) 8
+# Hold repair may use the kit's delay cells, several times a buffer's delay for its power and area (run L1).
+# The memory inputs' longer hold check called for about 2,500 buffers at the base grade otherwise (run N1).
+set cts(hold_cells)   {HB?xp67_ASAP7_75t_L HB?xp67_ASAP7_75t_R}
 # 1.5 GHz grade: after setup repair, the cells of paths that still fail may swap to SLVT.
 if {$grade eq "1500"} {
     set cts(slvt) 1
     set cts(slvt_recover) 30
     set cts(size_recover) 40
-    # Hold repair may use the kit's delay cells, several times a buffer's delay for its power (run L1).
-    set cts(hold_cells)   {HB?xp67_ASAP7_75t_L HB?xp67_ASAP7_75t_R}
 }
 
 # ============================================================================
