@@ -92,8 +92,8 @@ content of its inputs changes.
                                 revision B and ECO 1 on both tops)
    ``make power-STAGE-LEVEL``   workload power of a level at place, groute, cts
                                 or final, at TT, by group and by instance, over
-                                the whole workload run (sign-off takes only its
-                                sustained section)
+                                the workload's sustained section, as sign-off
+                                takes it
    ``make flat-timing``         setup and hold through all levels at SS and FF;
                                 ``flat-timing-revb`` for revision B
    ``make check-targets``       targets of the final layouts; ``-revb`` and
@@ -113,6 +113,13 @@ content of its inputs changes.
                                 ``build/handoff``
    ``make pictures``            pictures of the final levels in ``doc/images``;
                                 ``pictures-revb`` for revision B
+   ``make memory-pins``         slews and loads at the memories' pins of both
+                                correlators, into ``constraints/memory_pins.csv``
+   ``make memory-derates``      the memories' derates from the kit's sequential
+                                tables over those ranges, into
+                                ``constraints/memory_derates.tcl``
+   ``make memory-timing``       worst slack of the memories' read, address, data
+                                and enable paths in both correlators
    ``make eco1-bench-mutants``  ECO 1's bench on ten mutants of the patched
                                 RTL, each caught by its own run
    ``make eco1-bench-gates``    ECO 1's bench on both ECO 1 routed netlists

@@ -116,8 +116,10 @@ The top's netlist holds the partitions as hardened macros: ``u_lane0`` to
 already contain them, so the chip places ``meq_slice`` alone. Wherever the top's
 netlist is read, for timing, power or equivalence, the partitions' LEF and
 Liberty must be read with it, at the same corner as the top's libraries. The
-correlator's views rest on the memories' typical-only view with a 10% derate, so
-every figure timed through them is an estimate.
+correlator's views rest on the memories' typical-only view, scaled at every
+corner as the kit's sequential cells scale between SS, TT and FF
+(Specification, section 7.1), so every figure timed through them is an
+estimate. The correlator's hand-off constraints carry the same derates.
 
 3.2 Supply
 ----------

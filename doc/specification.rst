@@ -383,10 +383,12 @@ The static IR-drop limit of 3% is shared as 1.0% for each partition and 2.0% for
 the top, with 4 mW assumed for each SRAM. SLVT cells are at most 32% of the cells
 of each level.
 
-The outline is derived from the synthesized netlists at RTL freeze. Each
-partition's core holds its synthesized cell area, grown by the ratio of routed to
-synthesized area that its flow was measured to add, plus its memories, at 62%
-utilization. All partitions share one height, which is chosen so that the slice
+The outline is derived from the synthesized netlists at RTL freeze and then
+held: the correlator keeps 102.87 um at both grades when a later netlist is
+larger, as the one synthesized against the memory scaling of section 7.1 is.
+Each partition's core holds its synthesized cell area, grown by the ratio of
+routed to synthesized area that its flow was measured to add, plus its
+memories, at 62% utilization. All partitions share one height, which is chosen so that the slice
 comes out 2.5:1 and rounded up to whole rows of 0.27 um. With the partitions'
 core height h, the slice is 48.6 + 52,570 / h um wide (the strips, gaps and
 partition margins, and the partitions' core area) and 30.24 + h um tall (both
