@@ -428,17 +428,75 @@ design, bench (16 items, the twelve runs simulating for 5.2 s against the
 (30 of 30, and 19 of 20 in control logic, in 381 s). Lock was not applicable
 there, for want of the shared lock folder, and the verdict is PARTIAL.
 
-2.7 Not tested
+2.7 Cases of release 1.5
+------------------------
+
+Three cases were added to reset_transfer, after its earlier trials, whose
+ops and cycles are unchanged. The patched interface now states both new
+outcomes in its sections 5.2 and 5.3.
+
+- A CTRL write lost to a register-port reset (3 trials). The request rises at
+  the ``rp_clk`` edge where ``rp_rst_n`` falls, or one edge later, and falls
+  before the reset ends. No ``rp_ack`` may follow, CTRL must read its old
+  value (0x3C or 0x14, ``lms_en`` 0 with lanes held), a frame with 4 pilots
+  after each trial must take no update, and every tap must read back as the
+  model says. A request raised one edge before the reset is performed, as the
+  earlier trials show, so this is the only timing in which the slice loses a
+  cut write.
+- A CTRL write whose request stays high through a core reset (7 trials). The
+  request is raised during the reset, at the edge where it ends (the port
+  first sees it in the first cycle after), or 0 to 4 ``rp_clk`` cycles before
+  it. The write must be acknowledged after the reset, CTRL must hold the
+  written value in all six bits and the other registers their reset values,
+  and in the frame after, held lanes keep their taps and free lanes track.
+- The sweep of section 2.6 at four more phases. The earlier 59 trials run with
+  the clocks' free phase; four more sweeps of 59 raise every request at an
+  ``rp_clk`` edge 92, 272, 452 or 632 ps before a ``clk`` edge, by the choice
+  of edge, with the clocks unchanged.
+
+Each case has a mutant of its own. ``port_cut_write_taken`` raises the port's
+request from the ``rp_req`` pin instead of its register, and is caught by the
+two trials whose request rises with the reset (the third cannot see a boundary
+moved by one edge). ``hold_reset_late`` lets the hold bits leave reset 32 clk
+cycles after the rest of CTRL, and is caught in 7 of 7 trials. Both pass the
+other five runs. ``hold_core_cut`` is caught at every phase, as listed below.
+
+.. table:: Trials of 59 that catch hold_core_cut, by phase
+
+   ================ ======== ==========================
+   Phase            Trials   Clk cycles of the trials
+   ================ ======== ==========================
+   Free             4        9, 10, 14, 15
+   92 ps            5        10, 11, 14, 15, 16
+   272 ps           5        9, 10, 14, 15, 16
+   452 ps           5        9, 10, 14, 15, 16
+   632 ps           4        9, 10, 14, 15
+   ================ ======== ==========================
+
+A scan of all 71 reachable phases (2 to 702 ps in 10 ps steps, outside the
+bench) caught it in 4 or 5 trials at each, and the unbroken RTL passed every
+one. On the patched RTL ``make eco1-bench`` passes its 6 runs and each fails
+with a mismatch on the base RTL (reset_transfer first at op 102). ``make
+eco1-bench-mutants`` passes the unbroken copy on all runs and catches all ten
+mutants by their named runs. ``make eco1-bench-gates`` passes all 12 runs on
+release 1.4's ECO 1 netlists (reset_transfer 15.4 and 14.8 s) and again on
+those of run N1 (sign-off run W10's own checks). reset_transfer now takes
+108,237 cycles and 4,000 ops, so the bench's limits rose to 32,768 stimulus
+lines and 8,192 ops, and ``make eco1-src`` takes about 38 s.
+
+2.8 Not tested
 --------------
 
-- A CTRL write lost to a register port reset. The slice performs every cut
-  write that the bench makes, so the lost outcome is accepted but never seen.
-- A CTRL write whose request stays high through a core reset and is taken
-  again after it. The trials of section 2.6 lower the request, and
-  reset_transfer keeps it high through a core reset for MU only.
-- hold_core_cut is caught in 4 of the 59 trials, where the synchronized request
-  outlasts the reset of CTRL. Which trials those are depends on the phase of
-  the two clocks.
+- hold_core_cut shows only in the CTRL readback, one mismatch for each trial
+  that catches it, since ``lms_en`` is 0 after the reset.
+- In each trial whose request is held through a core reset, the barrier cycle
+  and the 5 cycles after it are not checked, because the reset comes while the
+  stimulus is stalled there.
+- The phase of the clocks is set only to a 10 ps grid, since the simulator runs
+  the clk half-period at 355 ps. Stretching ``rp_clk`` instead made the
+  gate-level run about 50 times slower.
+- ``hold_reset_late`` is a fault written for the test (a 32-cycle delay), not a
+  likely slip.
 - The interface's exact bound on the write among updates. The testbench takes
   the request and the acknowledge at the ``clk`` edge after they rise, so its
   bound may be one cycle off.
@@ -576,6 +634,68 @@ exceptions name the spare flops that G16 took (``flow/eco1_configs.py``). The
 equivalence proofs against the patched RTL and against the start, the spare
 reports, the target check and flat timing passed on both tops (runs K9 and
 X9); sign-off's figures are those of W9 (``signoff_levels.rst``, section 12).
+
+5.2 Run G17 on the top of release 1.5
+-------------------------------------
+
+Release 1.5 rebuilt both correlators and both tops on the memory scaling (run
+N3, ``memory_timing.rst``), so ``make eco1`` ran on the new base top and on
+revision B made from it. The unchanged script missed setup by 29.5 ps (TNS
+-102.8 ps) in its own check at SS, on the SE pins of the four hold registers.
+The CTRL write enable leaves the base's INVx1 at 823.9 ps, behind the core
+reset register, which the tree clocks at 351 ps, and four buffers of the
+reset's fan-out; one spare AND2x2 then drove all four SE pins, 29 fF, in 149 ps
+with a 228 ps edge, and the SE check took 78 ps of it::
+
+   4.9   77.0   45.5  823.9 ^ _06236_/Y (INVx1_ASAP7_75t_R)
+  28.8  227.7  149.0  972.9 ^ spare_08_and2x2_1/Y (AND2x2_ASAP7_75t_R)
+        228.9    9.9  982.8 ^ spare_38_sdfhx1_0/SE (SDFHx1_ASAP7_75t_R)
+              -78.2  953.3   library setup time
+                     -29.5   slack (VIOLATED)
+
+The ways to drive those pins were tried once each, on the same base top, by
+the ECO's own check.
+
+.. table:: ECO 1's enable drive on the top of run N3 (setup WNS at SS, router)
+
+   ===================================================== ============ ======================================
+   Drive of the four SE pins                             Setup WNS    Result
+   ===================================================== ============ ======================================
+   One spare AND2x2 beside the driver (release 1.4)      -29.5 ps     the 228 ps edge above
+   A spare AND2 or OR2 for each pin, beside the driver   -20.8 ps     the fourth spare lay far off and
+                                                                      loaded the INVx1 to a 201 ps edge
+   One spare beside the driver, a spare for each pin     -53.3 ps     one stage more, and the second-level
+   beside it                                                          spares again far off
+   The same, each register on the latest clock leaf      -63.0 ps     no gain in the capture clock
+   within 25 um
+   A spare NAND2 or NOR2 for each pin on the enable's    -44.4 ps     x1 drives on long wires
+   complement
+   Hold registers in the cluster of their read-data      -27.5 ps     SE wires shorter, the rest as before
+   register (none of the way to the lane)
+   **Two spare AND2x2 beside the driver, two pins each** **-3.1 ps** SE paths +8.4 ps; the worst path is
+                                                                      the base's into ``u_corr/sq_addr[1]``
+   ===================================================== ============ ======================================
+
+The last is kept. Its worst path is not the change's: the address-1 decode
+taps the access address registers' QN, and its wires to the spare clusters
+slow the base's path into ``u_corr/sq_addr[1]`` from +45.0 ps to -3.1 ps
+(``sq_addr[5]`` -2.4 ps). On revision B's top the ECO ends at -2.5 ps on
+``sq_addr[5]``. Sign-off's timing of both ECO 1 tops passes (``--only
+timing``, each with its own ``--out``: 36 of 36 slack items), where it reads
+the partitions through their views; flat timing through the partitions reads
+-4.7 ps (TNS -9.0 ps) on the base top. The ECO's check now reports a slack miss
+as open where ``signoff/pending`` lists it under ``flow_<folder>_<figure>``, as
+the flow gate does, and writes its results; it failed first with the miss not
+listed. Both misses and the flat-timing miss stand there. Moving the decode's
+taps off the QN nets (a spare beside each register) was not tried: it would add
+a stage to the read-back paths, whose worst has 15.1 ps.
+
+The ECO took 35 spare cells and routed 69 nets again on each top, and changed
+no cell: ``flow/def_layers.py`` found 0 of 413,704 components changed on the
+base top and 0 of 413,702 on revision B's, and the same 13 layers changed, M1
+to M7 and V1 to V6. The router read +12.9 ps of hold at FF on both, with no
+DRC, antenna or wiring fault. The frozen tables name the spare flops that G17
+took (``flow/eco1_configs.py``). Sign-off's figures are those of run W10.
 
 6. Proofs and checks
 ====================

@@ -313,3 +313,28 @@ exceptions (``make frozen-except``). The ECO's own report reads +17.2 ps of
 setup at SS and +18.2 ps of hold at FF; sign-off's figures are those of run W9
 (``signoff_levels.rst``, section 12).
 
+
+11. Run E12 on the top of release 1.5
+=====================================
+
+Release 1.5 rebuilt the base top on the correlator's new views (run N3,
+``memory_timing.rst``), so ``make eco`` ran revision B's script again on that
+top. After the pin move the routed top read +11.0 ps of setup and +12.9 ps of
+hold in func, the hold that the start's own route stage had left on a scan
+hop (``u_input.beat_data[74]`` to ``[73]/SI``, whose driver also feeds a setup
+path with 15 ps). The script repairs hold to the route stage's 18 ps margin,
+and with every other cell held the repair put in 836 buffers and left that
+hop at 12.9 ps: 859 of 15,225 standard cells touched, over the limit of 456
+(3%), so the run stopped. On the first top of N1 it had touched 115.
+
+The script now repairs hold only to the start's own worst hold at FF where that
+is under the margin, so that it restores what it found and does not finish the
+start's repair. With that the ECO resized 6 cells and moved 2 of them, added
+none (0.04%), and ended at +19.2 ps of setup at SS and +12.9 ps of hold at FF.
+``make check-eco`` passed, with its bad inputs (``check-eco-faults``). Of the
+first N1 run's 115, 78 had been added cells, which ``flow/frozen_except.py``
+stopped on, since it took every row of the ECO's record for a cell of the
+start. It now skips rows marked ``added`` that have a place after the ECO,
+stops on any other row without a start place (seen on a bad record), and wrote
+the 2 moved cells of E12 into the frozen table. Sign-off's figures are those of
+run W10 (``signoff_levels.rst``).

@@ -110,6 +110,15 @@ L6    corr_1500 route  8.0   0         11.5   0         10.2  0        0    45,3
 L6    top_1500  route  8.7   0         15.8   0         18.2  21       0    15,002  80.8
 Q3    top       route  15.0  0         29.2   0         18.2  25       0    16,331  81.1
 Q3    top_1500  route  8.7   0         -17.9  -17.9     18.0  22       0    14,389  80.8
+N1    corr      route  22.7  0         12.7   0         11.4  0        0    46,978  63.3
+N1    corr_1500 route  9.6   0         8.6    0         13.6  2        0    45,346  61.5
+N1    top       route  9.5   0         3.5    0         18.1  6        0    16,439  81.1
+N1    top_1500  route  15.0  0         -13.7  -51.8     18.1  17       0    14,678  80.7
+N2    corr      route  19.5  0         --     --        9.4   0        0    47,475  64.1
+N3    corr      route  9.0   0         19.0   0         9.7   1        0    46,525  63.4
+N3    corr_1500 route  9.6   0         8.6    0         13.6  2        0    45,346  61.5
+N3    top       route  11.0  0         -33.9  -312.7    12.9  4        0    15,225  80.8
+N3    top_1500  route  15.0  0         -13.7  -51.8     18.1  17       0    14,678  80.7
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -171,6 +180,16 @@ sustained activity (``power_window.rst``). The partitions are those of P1 and
 L6, byte for byte, and the grid runs Q1, Q2, Q3a, Q3b and Q4 are recorded there.
 Its rows give the route stage's figures, with the global-route stage's at ideal
 clocks; the overflow column is the route stage's own (``signoff/pending``).
+
+Run N1 is the flow at commit 66f628e, with the memories' timing scaled as the
+kit's sequential cells scale between corners (``memory_timing.rst``). The
+correlators and tops were built again; the lanes are those of P1 and L6, byte
+for byte. N1's base correlator broke its die goal, so N2 held its outline,
+which took it to 64.10% of utilization, and N3 let its hold repair use delay
+cells; N3's grade levels equal N1's byte for byte. The rows give the route
+stage's figures, with the global-route stage's at ideal clocks; the overflow
+column is the route stage's own, and N3's global-route stages leave 0, 3, 2
+and 20 edges (``signoff/pending``).
 
 Run C1 is the whole flow from an empty build folder at commit 0f94463, as
 continuous integration runs it; it took 38 s for all three levels on 12 cores.
@@ -242,3 +261,5 @@ The runs that decided something have a record of their own:
 - ``eco_revb.rst``: runs E1 to E9, the revision B ECO of the top.
 - ``grade_1500.rst``: runs H1 to H7, the 1.5 GHz grade of every level, and
   its sign-off W7.
+- ``memory_timing.rst``: runs U1, N1 to N3, W10 and X10, the memories' timing
+  at SS and FF.
