@@ -371,3 +371,34 @@ since both partitions stayed within their share; Q1 and Q2 with the
 partitions' window power, since those runs had not passed when they were
 judged; the flow's own power report on the window (``make power-final-*``
 still reads the whole run); and power at the slow corner.
+
+8. The flow's power report on the window (release 1.5)
+======================================================
+
+Since release 1.5 the flow's own report (``make power-STAGE-LEVEL``) takes the
+same section. ``flow/power_vcd.py span`` reads ``FIGURE stream_start_ns`` and
+``stream_end_ns`` from the workload run's log, counts the clock's rises
+between them against ``FIGURE stream_cycles``, and cuts the dump there; the
+macros' activities come from the cut. A log without either figure, an
+unreadable figure or a count that differs fails the target, and the report
+stops on activity that names no window. The stage log and the table name the
+window. The final stage on release 1.4's layouts, in a copy of the build, gave
+the figures below beside sign-off's (run W9) and the whole-run report's.
+
+.. table:: The flow's power report on the window, final stage (mW)
+
+   =============== =========== ============= ==============
+   Level           Whole run   Window        Sign-off (W9)
+   =============== =========== ============= ==============
+   meq_lane        6.77        26.44         25.79
+   meq_corr        18.90       32.79         33.69
+   meq_lane_1500   --          26.24         25.64
+   =============== =========== ============= ==============
+
+The flow's report plays the ports through the netlist from 64 random register
+states, sign-off from its own run, so the two differ by 2 to 3%. For the
+correlator, the energy to the window's end less that to its start gave 12.7 mW
+of its own cells, against 17.0 mW from the cut and 17.9 mW in sign-off; that
+difference was not looked into. The log of each run reads::
+
+    power: meq_lane at 6_final, 26.4385 mW over 10376.305 to 13087.084 ns, 3818 cycles

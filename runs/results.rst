@@ -224,13 +224,57 @@ The partitions' figures other than power and IR drop equal W6's and W8's, on
 the same layouts. The pilot loop stays at 14 cycles, training at 562, and the
 throughput at 4 symbols a clock at every level.
 
-4. Open items and weaknesses
+4. Release 1.5: memory timing at SS and FF
+==========================================
+
+Release 1.5 scales the memories' delays and checks at every corner as the
+kit's sequential cells scale between SS, TT and FF (``memory_timing.rst``,
+specification section 7.1): late 1.658 and early 0.649 on their delays, 1.635
+on their setup and 1.518 on their hold checks, where release 1.4 had 1.10 and
+0.90 on the delays alone. On release 1.4's layouts (run U1) the correlators
+then missed hold at FF at the memory inputs by 7.4 ps (base) and 11.3 ps
+(grade). Runs N1 to N3 rebuilt both correlators and both tops, and revision B
+and ECO 1 were made again by their scripts (E12, G17). W10 is the whole
+sign-off run of all nine configurations, X10 and K10 the project's flat
+timing and target checks on them.
+
+.. table:: Release 1.5: targets and measured results
+
+   ========================= ================== ============================= ============================= ========
+   Target                    Specification      Base grade                    1.5 GHz grade                 Run
+   ========================= ================== ============================= ============================= ========
+   Memory paths, SS setup /  TNS 0              read +135.4 / +139.5, address read +113.3 / +117.5, address N3
+   FF hold, worst (ps)                          +108.7 / +25.0, data +135.1 / +39.3 / +23.9, data +73.9 /
+                                                +22.3, enables +125.9 / +33.2 +27.7, enables +47.6 / +33.1
+   Setup WNS, SS             709 / 666 ps       lane +9.2, corr +17.2, top    lane +8.7, corr +13.2, top    W10
+                                                +16.8; revision B +24.6, ECO  +13.0
+                                                1 +11.5 and +11.3
+   Hold WNS, FF              8 ps uncertainty   lane +11.1, corr +8.9, top    lane +9.0, corr +13.4, top    W10
+                                                +12.9; revision B +12.9, ECO  +14.9
+                                                1 +12.9 and +12.9
+   Flat timing, SS / FF      TNS 0              +6.5 / +1.2 ps; revision B    +6.5 / +9.0 ps                X10
+                                                +4.1 / +1.2; ECO 1 **-4.7** /
+                                                +1.3; revision B ECO 1
+                                                **-4.3** / +1.2
+   Utilization, lane / corr  62% +- 2           63.44 / 63.35%                61.35 / 61.54%                K10
+   Static IR drop            1% a partition, 2% lane 0.45%, corr 0.94%, top   lane 0.51%, corr 0.88%, top   W10
+                             top                1.05%                         1.10%
+   Power of the slice (TT)   none set           157.28 mW; revision B 157.42, 159.06 mW                     W10
+                                                ECO 1 157.31 and 157.45
+   ECO 1 masks               the fewest         13 (M1 to M7, V1 to V6) on    --                            G17
+                                                both tops, as before
+   Global-route overflow     flow gate, none    corr route stage 1 (new), top corr 3 / 2 (new), top 20 / 17 N3
+                             new                2 / 4
+   Sign-off                  SIGNOFF PASS       PASS at all six runs          PASS at all three             W10
+   ========================= ================== ============================= ============================= ========
+
+5. Open items and weaknesses
 ============================
 
-The 1.5 GHz grade has no power goal at release 1.4. Its 59.6 mW goal was set on
-the whole-run average, in which the samples are valid on 18% of the clocks, and
-it was withdrawn with that basis. A goal on the sustained section is for a
-later release.
+The 1.5 GHz grade has no power goal. Its 59.6 mW goal was set on the whole-run
+average, in which the samples are valid on 18% of the clocks, and it was
+withdrawn with that basis at release 1.4. A goal on the sustained section is
+for a later release.
 
 Release 1.1's commit, 6d8de6b, does not pass the release bars: run R3 on a
 clean clone of it rebuilt every layout as W6 judged it and passed every
@@ -240,19 +284,22 @@ still held release 1.0's ``runs/signoff.csv`` (``signoff_levels.rst``, section
 ninth, ECO 1 on the base top, was stopped by a kill meant for another
 process and was run again alone (``signoff_levels.rst``, section 10).
 
-``signoff/pending`` holds seven rows, all flow-gate items of the project's own
-metrics check. The route stage's global route is not steady against a change
-of the top's grid: in the grid runs the south channel overflowed by 0 to 64
-edges, always one or two tracks over the reserve with free tracks left and a
-clean detailed route. At the base, the top's route stage now leaves 25 edges
-(none at release 1.3), its global-route stage 17 (15), and the correlator's
-global-route stage its one edge since the spare clusters. At the 1.5 GHz grade,
-the lane's global-route stage reads -0.6 ps with ideal clocks (+6.5 ps after
-route), the top's global-route stage reads -17.9 ps at a register-port path
-with ideal clocks (+8.7 ps after route, +13.6 ps at sign-off) and leaves 24
-edges, and its route stage 22. The flow gate lists them as open. The base
-top's route-stage overflow is new at release 1.4, so the grid change did not
-keep the route stage free of overflow there.
+``signoff/pending`` holds thirteen rows, all items of the project's own checks.
+Ten are flow-gate items. The route stage's global route is not steady
+against a change of a level's inputs, and its edges are all one or two tracks
+over the reserve with free tracks left and a clean detailed route. At release
+1.5 both correlators have new edges, so the rule of no new global-route
+overflow is not kept there: the base correlator's route stage leaves 1, the
+grade's global-route stage 3 and its route stage 2. The base top leaves 2 and
+4 (17 and 25 at release 1.4), the grade's top 20 and 17. The global-route
+stages of the grade's lane (-0.6 ps), the base top (-33.9 ps) and the grade's
+top (-13.7 ps) miss setup with ideal clocks on register-port and partition
+paths, which their tree and route stages close. The other three rows are
+ECO 1's: its own check by the router's extraction misses setup by 3.1 ps on the
+base top and 2.5 ps on revision B's, on the base's paths into
+``u_corr/sq_addr``, which the change's address taps slow, and flat timing of the
+base ECO 1 top misses by 4.7 ps there. Sign-off's timing of both ECO 1 tops
+passes.
 
 Weaknesses that the runs show and that stay:
 
@@ -269,18 +316,23 @@ Weaknesses that the runs show and that stay:
   write among back-to-back updates, a CTRL write within a frame that changes
   ``train_en`` and ``lms_en``, a port reset that cuts a CTRL write, a core
   reset with lanes held, and a core reset in each clk cycle of a CTRL write,
-  each caught on a mutant of the patched RTL (``eco1.rst``). A CTRL write lost
-  to a port reset was never seen. A CTRL write whose request stays high through
-  a core reset and is taken again is not covered. The mutant of the last case
-  fails only 4 of its 59 trials, and which ones depends on the phase of the two
-  clocks. Its gate-level runs are without delays.
+  each caught on a mutant of the patched RTL, and since release 1.5 a CTRL
+  write lost to a port reset, one held through a core reset and taken after
+  it, and the core-reset sweep at five phases of the clocks (``eco1.rst``). The
+  sweep's mutant fails 4 or 5 of its 59 trials at each phase, and only in the
+  CTRL readback. Its gate-level runs are without delays.
 - The router's extraction reads the top's paths a few ps faster than
   sign-off's; the top's repair keeps 8 ps of setup and 18 ps of hold in hand
   for it, margins measured, not derived. The hand-off SPEF is the router's, one
   RC corner for all three.
-- Flat hold at FF is +9.0 to +11.0 ps and flat setup at SS +6.5 ps at every
-  revision (X9); flat timing counts port budgets from the mean arrival of all
-  registers.
+- Flat hold at FF is +1.2 ps at the base top and revision B, on the transmit
+  bus's input hold (``txb_in`` to ``u_transmit.stage``), against +12.9 ps in
+  sign-off's timing of the top with the partitions' views; flat timing counts
+  port budgets from the mean arrival of all registers (X10). Flat setup at SS of
+  ECO 1's base top misses by 4.7 ps (above).
+- Revision B's ECO repairs hold only to what its start has (run E12), so the
+  start's 12.9 ps at FF on a scan hop stands under the route stage's 18 ps
+  margin.
 - Power and IR drop rest on the workload's sustained section, whose short
   frames put 40% of the clocks in training blocks. Longer frames lower the
   correlator's activity. The top's drop analysis feeds a partition's current
@@ -292,13 +344,36 @@ Weaknesses that the runs show and that stay:
 - The kit has no LVS deck. Sign-off traced metal and vias to the cells' pins;
   no device was extracted.
 - The memories have typical-only views; every figure through them is an
-  estimate.
+  estimate. Since release 1.5 their delays and checks are scaled at SS and FF
+  as the kit's sequential cells scale, with one early and one late factor for
+  every corner; their output slew is not scaled, and the check ratios leave out
+  tables under 20 ps at TT.
 - The lane's and the correlator's rtl checks rest part of their compare
   points on 20,000 random cycles (about 1,560 of 10,317 and 1,160 of 15,740).
 - Mutants that survive are listed with their reasons in ``runs/mutants.rst``.
 - The partitions' port budgets are still read at load in their own flow,
   without wires; their sign-off runs pass.
 - Revision B's and ECO 1's views keep the cell name ``meq_slice``.
+
+What was run for release 1.5: the memories' pin ranges on release 1.4's
+correlators at both grades and three corners, and the derates from the kit's
+tables (``make memory-pins memory-derates``); timing of release 1.4's layouts
+with the new constraints at all seven configurations with a memory on their
+paths, by sign-off (``--only timing``, each with its own ``--out``), by the
+memory path script and by flat timing at both grades and every revision (U1);
+the views written again from release 1.4's correlators; the flow runs N1 to
+N3, revision B's ECO (E12, after a first run over its cell limit) and ECO 1
+(G17, with six drives of its enable); sign-off's timing of both ECO 1 tops
+alone; the nine whole sign-off runs W10 with ``--record``; the target checks
+K10, flat timing X10, the equivalence proofs of every level, of revision B and
+of ECO 1, the scan shift and reset X simulations, revision B's ECO checks with
+their bad inputs, the frozen list, the configurations against their
+generators, the spare reports, ECO 1's bench on both RTLs, its ten mutants and
+both routed netlists, and the flow gate; the bench's reset_transfer in
+sign-off's simulator after its fix; the flow's power report on the window in a
+copy of the build; and the release bars R8 on a clean clone of 9438cc1
+(``signoff_levels.rst``, section 15). Not run: a power goal, power at SS, a change of
+the RTL (no report called for one), and moving ECO 1's address taps.
 
 What was run for release 1.4: the power and IR checks on release 1.3's layouts
 at all nine configurations (M1); the grid runs Q1 to Q4 on copies of the

@@ -535,3 +535,39 @@ mutants and both routed netlists, and the spare reports.
 The test command on a clean clone of d9a85d9 with an empty home folder passed
 45 of 45 steps with exit 0, from 15:58 to 16:31 UTC, beside R7.
 
+
+14. Whole runs W10 on the memory scaling
+========================================
+
+Runs W10 are ``signoff run signoff/NAME.toml -j 8 --record`` for all nine
+configurations, one at a time, in the repository's build, on the layouts of
+run N3 (``memory_timing.rst``). The base's four were run by ``make signoff
+SIGNOFF_FLAGS=--record``, which was stopped in its ECO 1 run when that run's
+bench hung (below); the other five were then run by hand with the same flags,
+and the own checks by make with the same targets. An earlier ``make signoff``
+on run N1's layouts had been stopped after its correlator failed the die goal
+(14,671 um2 against 14,650). The verdicts were::
+
+    meq_lane: SIGNOFF PASS meq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    meq_corr: SIGNOFF PASS meq_corr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    meq_slice: SIGNOFF PASS meq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    meq_slice_revb: SIGNOFF PASS meq_slice_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+    meq_slice_eco1: SIGNOFF PASS meq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    meq_slice_revb_eco1: SIGNOFF PASS meq_slice_revb_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    meq_lane_1500: SIGNOFF PASS meq_lane_1500: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    meq_corr_1500: SIGNOFF PASS meq_corr_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    meq_slice_1500: SIGNOFF PASS meq_slice_1500: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures went into ``runs/signoff.csv``. The lanes' figures equal W9's. The
+correlator's setup rose from +10.0 to +17.2 ps and its hold fell from +12.6 to
++8.9 ps at the base, with the longer memory hold check; at the grade they read
++13.2 and +13.4 ps. Every top's ``levels`` check read its partitions' W10 runs.
+
+In the first ECO 1 run the bench's new phase search in reset_transfer spun in
+zero time in the sign-off's simulator, whose conversion of ``$realtime`` to an
+integer rounded the clk edges to whole ns, so that two edges a clock apart
+could read the same time and the search stepped by a period of 0. The run was
+stopped after 35 minutes. The bench now takes the time through a realtime
+variable and fails on a period that is not positive; its reset_transfer then
+passed in that simulator in 3.1 s, with all five sweeps, and ECO 1's bench,
+mutants and patch were run again (``eco1.rst``).
