@@ -672,7 +672,7 @@ the ECO's own check.
    complement
    Hold registers in the cluster of their read-data      -27.5 ps     SE wires shorter, the rest as before
    register (none of the way to the lane)
-   **Two spare AND2x2 beside the driver, two pins each** **-3.1 ps** SE paths +8.4 ps; the worst path is
+   **Two AND2x2 beside the driver, two pins each**       **-3.1 ps**  SE paths +8.4 ps; the worst path is
                                                                       the base's into ``u_corr/sq_addr[1]``
    ===================================================== ============ ======================================
 

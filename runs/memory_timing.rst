@@ -2,9 +2,9 @@
 .. memory_timing.rst    Memory timing at the slow and fast corners
 .. ----------------------------------------------------------------------------
 
-=====================================================================
+==========================================================================
 Memory timing at the slow and fast corners, runs U1, N1 to N3, W10 and X10
-=====================================================================
+==========================================================================
 
 1. Cause
 ========
