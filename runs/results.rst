@@ -284,7 +284,7 @@ still held release 1.0's ``runs/signoff.csv`` (``signoff_levels.rst``, section
 ninth, ECO 1 on the base top, was stopped by a kill meant for another
 process and was run again alone (``signoff_levels.rst``, section 10).
 
-``signoff/pending`` holds thirteen rows, all items of the project's own checks.
+``signoff/pending`` holds fourteen rows, all items of the project's own checks.
 Ten are flow-gate items. The route stage's global route is not steady
 against a change of a level's inputs, and its edges are all one or two tracks
 over the reserve with free tracks left and a clean detailed route. At release
@@ -294,11 +294,11 @@ grade's global-route stage 3 and its route stage 2. The base top leaves 2 and
 4 (17 and 25 at release 1.4), the grade's top 20 and 17. The global-route
 stages of the grade's lane (-0.6 ps), the base top (-33.9 ps) and the grade's
 top (-13.7 ps) miss setup with ideal clocks on register-port and partition
-paths, which their tree and route stages close. The other three rows are
+paths, which their tree and route stages close. The other four rows are
 ECO 1's: its own check by the router's extraction misses setup by 3.1 ps on the
 base top and 2.5 ps on revision B's, on the base's paths into
 ``u_corr/sq_addr``, which the change's address taps slow, and flat timing of the
-base ECO 1 top misses by 4.7 ps there. Sign-off's timing of both ECO 1 tops
+two ECO 1 tops misses by 4.7 and 4.3 ps there. Sign-off's timing of both ECO 1 tops
 passes.
 
 Weaknesses that the runs show and that stay:
