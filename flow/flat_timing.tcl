@@ -39,6 +39,7 @@ set groups     [concat [dict keys $partitions] top]
 
 set figures  [dict create corner $corner]
 set failures {}
+set slack_misses {}
 set report   {}
 
 proc note {text} { lappend ::report $text }
@@ -311,7 +312,7 @@ foreach mode $modes {
         dict set figures ${name}_tns_$scene [format_ps $total]
         note [format "%-6s WNS %8.1f ps  TNS %10.1f ps" $name $worst $total]
         if {$worst < 0 && ($name eq "hold" || $corner eq "SS")} {
-            fail "$name WNS $scene is [format_ps $worst] ps"
+            lappend slack_misses "$name WNS $scene is [format_ps $worst] ps"
         }
         set excerpt($name) [path_excerpt $scene $side $worst]
     }
@@ -491,7 +492,29 @@ foreach file [array names stamp] {
     }
 }
 
+# A slack miss of a top that signoff/pending lists as flat_timing_<folder> is reported as open, as the
+# flow gate's are; every other failure stands.
+set pending_key flat_timing_[file tail [file dirname $top_netlist]]
+set pending_keys {}
+if {[file readable $root_dir/signoff/pending]} {
+    set handle [open $root_dir/signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)} $line -> key]} { lappend pending_keys $key }
+    }
+    close $handle
+}
+set open_misses {}
+foreach miss $slack_misses {
+    if {$pending_key in $pending_keys} {
+        lappend open_misses $miss
+        note "OPEN  $miss (pending $pending_key)"
+    } else {
+        fail "$miss, not in signoff/pending as $pending_key"
+    }
+}
+
 dict set figures failures [llength $failures]
+dict set figures open_misses [llength $open_misses]
 set handle [open $metrics_file w]
 dict for {name value} $figures { puts $handle [format "%-32s %s" $name $value] }
 close $handle
@@ -502,6 +525,9 @@ puts $handle ""
 if {[llength $failures]} {
     puts $handle "Result: FAIL"
     foreach failure $failures { puts $handle "  $failure" }
+} elseif {[llength $open_misses]} {
+    puts $handle "Result: OPEN"
+    foreach miss $open_misses { puts $handle "  $miss (pending $pending_key)" }
 } else {
     puts $handle "Result: PASS"
 }
@@ -510,4 +536,8 @@ close $handle
 if {[llength $failures]} {
     error "flat timing at $corner failed: [join $failures {; }]"
 }
-puts "flat timing at $corner passed: $metrics_file"
+if {[llength $open_misses]} {
+    puts "flat timing at $corner open, [llength $open_misses] slack misses listed as $pending_key: $metrics_file"
+} else {
+    puts "flat timing at $corner passed: $metrics_file"
+}
