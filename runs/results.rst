@@ -371,7 +371,7 @@ their bad inputs, the frozen list, the configurations against their
 generators, the spare reports, ECO 1's bench on both RTLs, its ten mutants and
 both routed netlists, and the flow gate; the bench's reset_transfer in
 sign-off's simulator after its fix; the flow's power report on the window in a
-copy of the build; and the release bars R8 on a clean clone of 9438cc1
+copy of the build; and the release bars R8 on a clean clone of fbf98c1
 (``signoff_levels.rst``, section 15). Not run: a power goal, power at SS, a change of
 the RTL (no report called for one), and moving ECO 1's address taps.
 
