@@ -578,3 +578,47 @@ The own checks in the repository's build all passed but one:
 miss as open where a row ``flat_timing_<folder>`` lists it, as the flow gate
 does, and fails on any other (commit fbf98c1, the release commit); run again,
 the target ended with both misses open and exit 0.
+
+15. Release run R8 of release 1.5
+=================================
+
+Run R8 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 THREADS=4`` on
+a clean clone of commit fbf98c1, release 1.5, with an empty home folder and
+the locked limits beside the clone. Before it, the build disk had 61 GB free,
+after the trees of R7, of a scratch copy and of earlier helpers' clones were
+removed (R7's tree had taken about 18 GB); R8's tree took about 15 GB. It
+started from an empty build folder at 00:10 UTC on 26 December and rebuilt
+every layout. The verdicts that it had given when this record was written,
+at 01:55 UTC, were::
+
+    meq_lane: SIGNOFF PASS meq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    meq_corr: SIGNOFF PASS meq_corr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    meq_slice: SIGNOFF PASS meq_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    meq_slice_revb: SIGNOFF PASS meq_slice_revb: 31 passed; not applicable: antenna, rebuilt, faults
+    meq_slice_eco1: SIGNOFF PASS meq_slice_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    meq_slice_revb_eco1: SIGNOFF PASS meq_slice_revb_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The base's six runs end in SIGNOFF PASS with the release bars; the lock,
+record and levels checks passed in each. The grade's three runs and the own
+checks that follow had not finished, and the run had no exit yet; they are
+not part of this record. The nine final DEFs that R8 built equal W10's byte
+for byte::
+
+    b17bb5edf07b8c13f9af49224f961a07e06f1bc23a6ffc5888cb1d6530cdf742  meq_lane
+    e6c14f2e8c0c1336af1e3dd5f12ac36e9e9a3e47b3b48e7e716d27fa5172952e  meq_corr
+    f6ec7e87b53b0f850a1ad05ae1709a9c28c8a47eed7b0302788bcd419db350e5  meq_slice
+    58a2b172f52ff5e562f2dbd2413159a9894fee8f3c553f878968badd857c968a  meq_slice_revb
+    65a17035de2aef5aad427f6cba7d2052fe5ce5797bfe0e99ae026cfded7df48b  meq_slice_eco1
+    6171a0357bd08f1458be0a9099a0206bca93c929cba59debc7b65c6cb9031b94  meq_slice_revb_eco1
+    2d268031f54d2bcb4e63b04cddafea77a225f4b459173cf8dcda66e37ca9a0fb  meq_lane_1500
+    27dd9018fa2d0c9f98121da4ad41925fea7bd7b3972f9bfc09f8fcebeb4623ec  meq_corr_1500
+    f260d0327145101b7ef11683aa2246be461f87a8bc5aa39c15de51f74805ec4f  meq_slice_1500
+
+The lanes' DEFs are those of releases 1.2 to 1.4; the correlators, the tops
+and the ECOs changed with the memory scaling (``memory_timing.rst``). The
+grade's three levels passed sign-off with the same layouts in W10 without the
+release bars.
+
+The test command on a clean clone of commit 4ff1d36 (release 1.5 and two
+documents) with an empty home folder passed 45 of 45 steps with exit 0, from
+00:10 to 00:46 UTC, beside R8.
