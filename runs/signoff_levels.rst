@@ -588,8 +588,7 @@ the locked limits beside the clone. Before it, the build disk had 61 GB free,
 after the trees of R7, of a scratch copy and of earlier helpers' clones were
 removed (R7's tree had taken about 18 GB); R8's tree took about 15 GB. It
 started from an empty build folder at 00:10 UTC on 26 December and rebuilt
-every layout. The verdicts that it had given when this record was written,
-at 01:55 UTC, were::
+every layout. The verdicts, the last given at 02:28 UTC, were::
 
     meq_lane: SIGNOFF PASS meq_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     meq_corr: SIGNOFF PASS meq_corr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -597,12 +596,17 @@ at 01:55 UTC, were::
     meq_slice_revb: SIGNOFF PASS meq_slice_revb: 31 passed; not applicable: antenna, rebuilt, faults
     meq_slice_eco1: SIGNOFF PASS meq_slice_eco1: 31 passed; not applicable: antenna, rebuilt, faults
     meq_slice_revb_eco1: SIGNOFF PASS meq_slice_revb_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    meq_lane_1500: SIGNOFF PASS meq_lane_1500: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    meq_corr_1500: SIGNOFF PASS meq_corr_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    meq_slice_1500: SIGNOFF PASS meq_slice_1500: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The base's six runs end in SIGNOFF PASS with the release bars; the lock,
-record and levels checks passed in each. The grade's three runs and the own
-checks that follow had not finished, and the run had no exit yet; they are
-not part of this record. The nine final DEFs that R8 built equal W10's byte
-for byte::
+Every run ends in SIGNOFF PASS with the release bars, so release 1.5 passes
+them at all nine configurations; the lock, record and levels checks passed in
+each. The project's own checks that ``make signoff`` runs after them had not
+finished when this record was written, and the run had no exit yet, so they
+are not part of it; in the repository's build they passed on the same
+layouts, ECO 1's flat timing with its two listed misses open (section 14).
+The nine final DEFs that R8 built equal W10's byte for byte::
 
     b17bb5edf07b8c13f9af49224f961a07e06f1bc23a6ffc5888cb1d6530cdf742  meq_lane
     e6c14f2e8c0c1336af1e3dd5f12ac36e9e9a3e47b3b48e7e716d27fa5172952e  meq_corr
@@ -615,10 +619,7 @@ for byte::
     f260d0327145101b7ef11683aa2246be461f87a8bc5aa39c15de51f74805ec4f  meq_slice_1500
 
 The lanes' DEFs are those of releases 1.2 to 1.4; the correlators, the tops
-and the ECOs changed with the memory scaling (``memory_timing.rst``). The
-grade's three levels passed sign-off with the same layouts in W10 without the
-release bars.
-
+and the ECOs changed with the memory scaling (``memory_timing.rst``). 
 The test command on a clean clone of commit 4ff1d36 (release 1.5 and two
 documents) with an empty home folder passed 45 of 45 steps with exit 0, from
 00:10 to 00:46 UTC, beside R8.
