@@ -214,8 +214,8 @@ discarded, and the core side takes no new request until it has completed.
 No request is taken while either reset, or its synchronized copy in the register
 port's domain, is active. Because both resets pass through synchronizers, an
 acknowledge already under way can still rise in the first 3 ``rp_clk`` cycles of
-``rp_rst_n`` or the first 4 of ``rst_n``. From then until the resets end
-``rp_ack`` is 0. An access
+``rp_rst_n`` or the first 4 of ``rst_n``, but only while its request is still up.
+From then until the resets end ``rp_ack`` is 0. An access
 interrupted by a reset is lost. A request that is high when the resets end, raised
 before or during them or in the first cycle after them, is then taken as a new
 request.

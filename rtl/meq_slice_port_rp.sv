@@ -25,6 +25,7 @@ module meq_slice_port_rp (
 );
 
   logic request_pin;
+  logic request_held;
   logic acknowledge_sync;
   logic idle;
   logic load_request;
@@ -72,19 +73,34 @@ module meq_slice_port_rp (
   );
 
   // Four-phase handshake
-  // A request is raised only once the previous acknowledge has fallen, which
-  // also keeps a stale acknowledge from an interrupted access out after a
-  // reset.
+  // A request is taken only while rp_req is high at the edge and was high one
+  // cycle before, so the word is loaded from the master's fields, and only
+  // once the previous acknowledge has fallen, which also keeps a stale
+  // acknowledge from an interrupted access out after a reset. request_held
+  // records that rp_req has stayed high since the request was taken. The
+  // core side's acknowledge raises rp_ack only while it is still set;
+  // otherwise the request is withdrawn unanswered, and the port is idle again
+  // once that acknowledge has fallen.
   always_ff @(posedge rp_clk) begin
     if (port_reset) begin
       request_level <= 1'b0;
+      request_held  <= 1'b0;
       rp_ack        <= 1'b0;
     end
     else if (idle) begin
-      request_level <= request_pin & ~acknowledge_sync;
+      request_level <= request_pin & rp_req & ~acknowledge_sync;
+      request_held  <= 1'b1;
     end
     else if (~rp_ack) begin
-      rp_ack <= acknowledge_sync;
+      request_held <= request_held & rp_req;
+      if (acknowledge_sync) begin
+        if (request_held & rp_req) begin
+          rp_ack <= 1'b1;
+        end
+        else begin
+          request_level <= 1'b0;
+        end
+      end
     end
     else if (~request_pin) begin
       request_level <= 1'b0;
@@ -93,7 +109,7 @@ module meq_slice_port_rp (
   end
 
   // Read data, loaded as rp_ack rises
-  assign load_result = request_level & ~rp_ack & acknowledge_sync;
+  assign load_result = request_level & ~rp_ack & acknowledge_sync & request_held & rp_req;
 
   meq_clock_gate u_result_gate (
     .clk       (rp_clk),
