@@ -66,6 +66,7 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_transfer",
+      "+test=reset_request",
       "+test=seq_wait",
       "+test=races",
       "+test=counters"

@@ -30,6 +30,11 @@ module meq_tb_port #(
   localparam int ACK_LIMIT      = 600;
   localparam int REPORT_LIMIT   = 20;
 
+  // Requests across a reset. Kinds 6 to 8 are left to ECO 1's bench, which is patched onto this file.
+  localparam int OP_RAISE_RESET = 9;
+  localparam int OP_HOLD_RESET  = 10;
+  localparam int ADDR_ID        = 0;
+
   logic [415:0] op_mem [OP_LINES];
   logic [31:0]  params [16];
 
@@ -340,6 +345,10 @@ module meq_tb_port #(
 
     for (op_index = 0; op_index < count; op_index++) begin
       decode(op_mem[op_index]);
+      if (kind == OP_RAISE_RESET || kind == OP_HOLD_RESET) begin
+        do_request_reset();
+        continue;
+      end
       pending_start = start;
       while (cycle < start)
         @(posedge rp_clk);
@@ -375,5 +384,261 @@ module meq_tb_port #(
     ack_last   <= rp_ack;
     rdata_last <= rp_rdata;
   end
+
+  // ==========================================================================
+  // Requests across a reset
+  // ==========================================================================
+
+  // Fields of OP_RAISE_RESET and OP_HOLD_RESET: sel is the reset kind, k the rp_clk cycle of the
+  // first request at which the resets fall, addr and wdata the register and the value of a write.
+  // Bits 378 and 367:366 hold the rp_clk edges that the request stays up once the resets end, less
+  // one. With hold it stays up until rp_ack. allowed[0] and [1] hold the register's value before
+  // the operation and its reset value, allowed[2] the value that the write leaves in it
+  // (OP_RAISE_RESET) or the ID.
+
+  // Acknowledge watch
+  logic        watch          = 1'b0;
+  logic        watch_req      = 1'b0;
+  logic        watch_ack      = 1'b0;
+  logic        watch_in_reset = 1'b0;
+  int          watch_tag      = 0;
+  int          request_tag    = 0;
+  int          request_edges  = 0;
+  int          reset_gap      = 0;
+  bit          raised_in_reset;
+  bit          tag_checked    [4];
+  logic [31:0] tag_value      [4];
+  int          answers        [4];
+
+  // Each rp_clk edge is judged at the falling edge after it. The master drives rp_req and the
+  // resets at rising edges, so their values at an edge are the ones seen a falling edge earlier.
+  // request_tag names the request that the master has up, and an acknowledge is counted for it.
+  always @(negedge rp_clk) begin
+    logic req;
+    int   tag;
+    req       = watch_req;
+    tag       = watch_tag;
+    reset_gap = watch_in_reset ? 0 : reset_gap + 1;
+    if (!req) begin
+      request_edges   = 0;
+      raised_in_reset = 0;
+    end
+    else begin
+      request_edges++;
+      if (request_edges == 1)
+        raised_in_reset = watch_in_reset;
+    end
+
+    if (watch && rp_ack === 1'b1 && watch_ack !== 1'b1) begin
+      if (!req)
+        fail("rp_ack rose at an rp_clk edge with rp_req low");
+      else begin
+        if (request_edges == 1)
+          fail("rp_ack rose at the first rp_clk edge of its request");
+        // A request raised in a reset is taken at the earliest at the first edge after it.
+        else if (raised_in_reset && reset_gap < 2)
+          fail($sformatf("rp_ack rose %0d rp_clk edges after the resets for a request raised in them", reset_gap));
+        if (tag_checked[tag] && rp_rdata !== tag_value[tag])
+          fail($sformatf("rp_ack rose with rp_rdata %08h for a request that reads %08h", rp_rdata, tag_value[tag]));
+        answers[tag]++;
+      end
+    end
+
+    watch_ack      = rp_ack;
+    watch_req      = rp_req;
+    watch_tag      = request_tag;
+    watch_in_reset = !rp_rst_n || !core_rst_n;
+  end
+
+  // Called from the operation list ahead of its case statement, which ECO 1's patch extends, so
+  // that the patch still applies without fuzz.
+  task automatic do_request_reset();
+    pending_start = start;
+    while (cycle < start)
+      @(posedge rp_clk);
+    if (kind == OP_RAISE_RESET)
+      do_raise_reset();
+    else
+      do_hold_reset();
+    if (cycle > finish)
+      fail($sformatf("completed at cycle %0d, after the end of its window at %0d", cycle, finish));
+  endtask
+
+  task automatic start_watch();
+    for (int t = 0; t < 4; t++) begin
+      tag_checked[t] = 0;
+      answers[t]     = 0;
+    end
+    watch = 1;
+  endtask
+
+  function automatic int edges_up();
+    return 1 + int'({op_mem[op_index][378], op_mem[op_index][367:366]});
+  endfunction
+
+  function automatic int reset_edges();
+    int rp_len;
+    int core_len;
+    rp_len   = sel[0] ? 3 : 0;
+    core_len = sel[1] ? core_reset_rp_cycles : 0;
+    return rp_len > core_len ? rp_len : core_len;
+  endfunction
+
+  // A write cut by the resets at its cycle k, and a read of the same register raised inside them.
+  // The master is reset with the slice: it lowers the write after the resets' first edge and
+  // raises the read at the next edge at which it has seen rp_ack low.
+  task automatic do_raise_reset();
+    logic [31:0] rdata;
+    logic [31:0] fresh;
+    logic [31:0] expect_a;
+    logic [31:0] expect_b;
+    int unsigned errors_before;
+    int          longest;
+    int          count;
+    bit          ok;
+    bit          ack;
+    bit          raised;
+    bit          lowered;
+    bit          answered;
+    errors_before = errors;
+    longest       = reset_edges();
+    start_watch();
+    tag_checked[1] = 1;
+    tag_value[1]   = 32'h0;
+
+    // Write
+    request_tag = 1;
+    rp_req   <= 1'b1;
+    rp_write <= 1'b1;
+    rp_addr  <= addr;
+    rp_wdata <= wdata;
+    for (int c = 0; c < k; c++) begin
+      @(negedge rp_clk);
+      ack = rp_ack === 1'b1;
+      @(posedge rp_clk);
+      if (ack)
+        rp_req <= 1'b0;
+    end
+
+    // Resets, and the read raised inside them
+    raised   = 0;
+    lowered  = 0;
+    answered = 0;
+    count    = 0;
+    fork
+      pulse_resets(sel, 0);
+      while (!lowered) begin
+        @(negedge rp_clk);
+        ack = rp_ack === 1'b1;
+        if (raised && ack) begin
+          answered = 1;
+          rdata    = rp_rdata;
+        end
+        @(posedge rp_clk);
+        count++;
+        if (count == 1) begin
+          rp_req <= 1'b0;
+        end
+        else if (!raised && !ack) begin
+          request_tag = 2;
+          rp_req   <= 1'b1;
+          rp_write <= 1'b0;
+          rp_addr  <= addr;
+          rp_wdata <= 32'h0;
+          raised   = 1;
+        end
+        else if (raised && (answered || (!hold && count >= longest + edges_up()))) begin
+          rp_req  <= 1'b0;
+          lowered = 1;
+        end
+        else if (count > longest + ACK_LIMIT) begin
+          fail("rp_ack did not rise for the read raised in the resets");
+          rp_req  <= 1'b0;
+          lowered = 1;
+        end
+      end
+    join
+
+    // A late acknowledge shows up here with rp_req low
+    wait_ack(1'b0, ok);
+    repeat (16) tick();
+
+    request_tag = 3;
+    access(1'b0, addr, 32'h0, fresh, ok);
+    request_tag = 0;
+    watch       = 0;
+
+    if (sel[1]) begin
+      expect_a = allowed[1];
+      expect_b = allowed[1];
+    end
+    else if (answers[1] > 0) begin
+      expect_a = allowed[2];
+      expect_b = allowed[2];
+    end
+    else begin
+      expect_a = allowed[0];
+      expect_b = allowed[2];
+    end
+    if (answered && rdata !== expect_a && rdata !== expect_b)
+      fail($sformatf("read raised in reset %0d returned %08h, allowed %08h %08h", sel, rdata, expect_a, expect_b));
+    if (ok && fresh !== expect_a && fresh !== expect_b)
+      fail($sformatf("register reads %08h after reset %0d, allowed %08h %08h", fresh, sel, expect_a, expect_b));
+    else if (ok && answered && fresh !== rdata)
+      fail($sformatf("register reads %08h after the read raised in reset %0d returned %08h", fresh, sel, rdata));
+    $display("read raised in reset %0d at cycle %0d of a write, up %0s: write acknowledged %0d, read %0s, then %08h%0s",
+             sel, k, hold ? "until rp_ack" : $sformatf("%0d edges", edges_up()), answers[1] > 0,
+             answered ? $sformatf("%08h", rdata) : "unanswered", fresh,
+             errors == errors_before ? "" : $sformatf(", %0d mismatches", errors - errors_before));
+  endtask
+
+  // A read of ID held up through the resets, which fall at its cycle k, and so taken again after
+  // them. The master lowers it once the resets end, drives a write of wdata while rp_req is low,
+  // and reads the register as soon as rp_ack is low.
+  task automatic do_hold_reset();
+    logic [31:0] rdata;
+    logic [31:0] fresh;
+    logic [31:0] expected;
+    int unsigned errors_before;
+    bit          ok;
+    errors_before = errors;
+    expected      = sel[1] ? allowed[1] : allowed[0];
+    start_watch();
+    tag_checked[1] = 1;
+    tag_value[1]   = allowed[2];
+
+    request_tag = 1;
+    rp_req   <= 1'b1;
+    rp_write <= 1'b0;
+    rp_addr  <= 10'(ADDR_ID);
+    rp_wdata <= 32'h0;
+    repeat (k) tick();
+    pulse_resets(sel, 0);
+    release_check(sel[0]);
+    repeat (edges_up() - 1) tick();
+
+    // Fields free while rp_req is low
+    request_tag = 0;
+    rp_req   <= 1'b0;
+    rp_write <= 1'b1;
+    rp_addr  <= addr;
+    rp_wdata <= wdata;
+    wait_ack(1'b0, ok);
+
+    request_tag = 2;
+    access(1'b0, addr, 32'h0, rdata, ok);
+    if (ok && rdata !== expected)
+      fail($sformatf("read after the held ID read returned %08h, expected %08h", rdata, expected));
+    repeat (4) tick();
+    request_tag = 3;
+    access(1'b0, addr, 32'h0, fresh, ok);
+    request_tag = 0;
+    watch       = 0;
+    if (ok && fresh !== expected)
+      fail($sformatf("register reads %08h after reset %0d, expected %08h", fresh, sel, expected));
+    $display("ID read held through reset %0d from its cycle %0d, lowered after %0d edges: %0d acknowledges, read %08h, then %08h%0s",
+             sel, k, edges_up(), answers[1], rdata, fresh,
+             errors == errors_before ? "" : $sformatf(", %0d mismatches", errors - errors_before));
+  endtask
 
 endmodule

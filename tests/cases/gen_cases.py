@@ -38,6 +38,10 @@ FLAG_ERRORS    = 4
 SEL_RP         = 1
 SEL_CORE       = 2
 
+# Requests across a reset. Kinds 6 to 8 are left to ECO 1's bench, which is patched onto this file.
+OP_RAISE_RESET = 9
+OP_HOLD_RESET  = 10
+
 # Core cycles allowed for one register access from request to acknowledge low
 ACCESS_CYCLES  = 150
 
@@ -383,7 +387,12 @@ def pack_op(op):
     value |= op['hold'] << 379
     value |= op['sel'] << 376
     value |= (op['k'] & 0xFF) << 368
-    value |= (op['addr'] & 0xFFF) << 356
+    value |= (op['addr'] & 0x3FF) << 356
+    # Bits 378 and 367:366 hold the rp_clk edges that the request stays up once the resets end, less
+    # one. With hold it stays up until rp_ack.
+    up = op.get('edges_up', 1) - 1
+    value |= ((up >> 2) & 1) << 378
+    value |= (up & 3) << 366
     value |= op['wdata'] << 324
     value |= (op['start'] & 0xFFFFFFFF) << 292
     value |= (op['end'] & 0xFFFFFFFF) << 260
@@ -1048,9 +1057,83 @@ def case_counters():
     return case.finish()
 
 
+# Request trials across a reset: the cut write's value and the reset offsets, which run from the
+# request to three rp_clk cycles past its acknowledge (cycle 5) for the write and to five past it
+# for the held read. Then the value written to MU before a held read, and the one driven while
+# rp_req is low.
+RAISE_WRITE   = 0x5DDB242F
+RAISE_OFFSETS = range(9)
+HOLD_OLD      = 0xE2E1
+HOLD_WRITE    = 0xD00D
+HOLD_OFFSETS  = range(11)
+
+
+def read_back(addr, value=None):
+    """A register as it reads after reset, or after a write of value."""
+    registers = mm.Registers(N)
+    if value is not None:
+        registers.write(addr, value)
+    return registers.read(addr)
+
+
+def case_reset_request():
+    case = Case('reset_request', 23)
+    mu_reset = read_back(mm.ADDR_MU)
+    written = read_back(mm.ADDR_MU, RAISE_WRITE)
+    identity = read_back(mm.ADDR_ID)
+    case.start()
+    case.write(mm.ADDR_MU, 0x1357)
+    case.sync()
+    section = case.now
+    case.idle(30)
+
+    # a read raised inside the resets that cut a write, up for 1 to 8 edges after them or until rp_ack
+    number = 0
+    for sel in (SEL_RP, SEL_CORE, SEL_RP | SEL_CORE):
+        for k in RAISE_OFFSETS:
+            for up in range(9):
+                old = 0x1000 + number
+                number += 1
+                case.write(mm.ADDR_MU, old, model=False)
+                op = case.op(OP_RAISE_RESET, mm.ADDR_MU, RAISE_WRITE, k=k, sel=sel, hold=int(up == 0),
+                             allowed=[old, mu_reset, written], model=False)
+                op['edges_up'] = max(up, 1)
+                case.idle(2)
+                case.sync()
+
+    # a read of ID held through the resets, lowered 1 to 8 edges after them
+    for sel in (SEL_RP, SEL_CORE, SEL_RP | SEL_CORE):
+        for k in HOLD_OFFSETS:
+            for up in range(1, 9):
+                case.write(mm.ADDR_MU, HOLD_OLD, model=False)
+                op = case.op(OP_HOLD_RESET, mm.ADDR_MU, HOLD_WRITE, k=k, sel=sel,
+                             allowed=[HOLD_OLD, mu_reset, identity], model=False)
+                op['edges_up'] = up
+                case.idle(2)
+                case.sync()
+    case.idle(4)
+    case.sync()
+    for cycle in range(section, case.now):
+        case.nocheck[cycle] = True
+    case.model_resets.append((section + 1, section + 18))
+
+    # the port and the core work after the trials
+    configure(case, ctrl=0, eq_cfg=eq_cfg_word(5, 1, 7, 30), mu=0x4321)
+    for addr in range(8):
+        case.read(addr)
+    case.sync()
+    case.beats(random_beats(case, 300, -8, 8), markers=(0,))
+    case.idle(20)
+    case.sync()
+    case.read(mm.ADDR_FRAMES)
+    case.sync()
+    return case.finish()
+
+
 CASES = [
     case_workload, case_registers, case_offsets, case_commit_phase, case_markers, case_corr_lags,
-    case_reset_core, case_reset_port, case_reset_transfer, case_seq_wait, case_races, case_counters,
+    case_reset_core, case_reset_port, case_reset_transfer, case_reset_request, case_seq_wait, case_races,
+    case_counters,
 ]
 
 
