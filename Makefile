@@ -253,6 +253,13 @@ spares: $(foreach level,$(SPARE_LEVELS),$(BUILD)/$(level)/6_final.gds)
 
 .PHONY: spares
 
+# The checks of signoff/pending's rows, on set inputs and on the project's own rows
+check-pending:
+	tclsh tests/pending/test_pending.tcl
+	$(PYTHON_EXE) tests/pending/test_check_metrics.py
+
+.PHONY: check-pending
+
 # Utilization, channels, outline, layers, SLVT share, cell counts and the slice's port budgets
 # A grade's checks write beside the base's, in folders that carry its name.
 check-targets: $(FINAL_GDS)
@@ -375,7 +382,7 @@ memory-timing: $(foreach level,$(MEMORY_PIN_LEVELS),$(BUILD)/$(level)/6_final.gd
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS  := $(LEVELS) meq_slice_revb meq_slice_eco1 meq_slice_revb_eco1
-OWN_CHECKS    := check-targets flat-timing equiv scan-sim xcheck
+OWN_CHECKS    := check-pending check-targets flat-timing equiv scan-sim xcheck
 REVB_CHECKS   := check-eco check-eco-faults check-frozen-except check-targets-revb flat-timing-revb equiv-meq_slice_revb equiv-revb-base
 ECO1_CHECKS   := eco1-configs eco1-bench eco1-bench-mutants eco1-bench-gates spares-eco1 equiv-meq_slice_eco1 \
                  equiv-meq_slice_eco1-start equiv-meq_slice_revb_eco1 equiv-meq_slice_revb_eco1-start \

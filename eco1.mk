@@ -50,8 +50,8 @@ ECO1_SDC_base  = constraints/meq_slice.sdc
 ECO1_SDC_revb  = constraints/meq_slice_revb.sdc
 
 inputs_eco1 = $(ECO1_FROM_$(1))/6_final.odb $(ECO1_SDC_$(1)) constraints/meq_slice.sdc flow/meq_slice.tcl \
-              flow/scenes.tcl flow/eco1.tcl flow/merge_gds.py flow/def_layers.py $(GDS_FILES) $(FLOW_COMMON) \
-              $(BLOCK_FILES_meq_slice) $(BLOCK_GDS_meq_slice)
+              flow/scenes.tcl flow/eco1.tcl flow/pending.tcl signoff/pending flow/merge_gds.py flow/def_layers.py \
+              $(GDS_FILES) $(FLOW_COMMON) $(BLOCK_FILES_meq_slice) $(BLOCK_GDS_meq_slice)
 
 define eco1_rules
 $(ECO1_DIR_$(1))/eco.stamp: $(ECO1_FROM_$(1))/6_final.gds $(BLOCK_GDS_meq_slice) FORCE

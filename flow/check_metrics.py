@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import os
+import re
 import sys
 
 STAGES = ["4_place", "5_groute", "6_cts", "7_route"]
@@ -12,15 +13,25 @@ LIMITS = [("setup_wns_ps", "min", 0.0), ("hold_wns_ps", "min", 0.0), ("overflow"
 OPTIONAL = {("overflow", "4_place"), ("overflow", "6_cts"), ("drc", "4_place"), ("drc", "5_groute"), ("drc", "6_cts")}
 
 
+# A row's text begins with the listed figure, which a measured figure may equal or better but never pass.
 def read_pending(path):
-    keys = set()
+    rows = {}
     if not os.path.exists(path):
-        return keys
+        return rows
     for line in open(path):
         line = line.strip()
-        if line and not line.startswith("#"):
-            keys.add(line.split()[0])
-    return keys
+        if not line or line.startswith("#"):
+            continue
+        key, _, text = line.partition(" ")
+        rows[key] = text.strip()
+    return rows
+
+
+def listed_figure(key, text):
+    match = re.match(r"(-?\d+(?:\.\d+)?)(?:\s|$)", text)
+    if not match:
+        raise ValueError(f"signoff/pending: {key} does not begin with its figure")
+    return float(match.group(1))
 
 
 def read_metrics(path):
@@ -39,7 +50,7 @@ def main():
     build = sys.argv[1] if len(sys.argv) > 1 else "build"
     # A speed grade's levels are named after it: check_metrics.py build meq_lane_1500 meq_corr_1500 ...
     levels = sys.argv[2:] or LEVELS
-    pending = read_pending("signoff/pending")
+    pending = read_pending(os.environ.get("PENDING", "signoff/pending"))
     failures = 0
     for level in levels:
         for stage in STAGES:
@@ -63,7 +74,19 @@ def main():
                 if not missed:
                     print(f"pass {level} {stage} {name} {value:g}")
                 elif key in pending:
-                    print(f"open {level} {stage} {name} {value:g} (pending {key})")
+                    try:
+                        figure = listed_figure(key, pending[key])
+                    except ValueError as error:
+                        print(f"FAIL {level} {stage} {name} {value:g}: {error}")
+                        failures += 1
+                        continue
+                    worse = value < figure if sense == "min" else value > figure
+                    if worse:
+                        print(f"FAIL {level} {stage} {name} {value:g}: worse than the {figure:g} that "
+                              f"signoff/pending lists as {key}")
+                        failures += 1
+                    else:
+                        print(f"open {level} {stage} {name} {value:g} (pending {key} at {figure:g})")
                 else:
                     print(f"FAIL {level} {stage} {name} {value:g}: not in signoff/pending as {key}")
                     failures += 1

@@ -12,6 +12,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scenes.tcl
+source $flow_dir/pending.tcl
 
 set eco_dir $::env(ECO_DIR)
 set sdc     [file normalize $::env(ECO_SDC)]
@@ -763,22 +764,16 @@ dict for {name value} $figures {
 }
 close $metrics
 
-# A slack miss that signoff/pending lists under flow_<folder>_<figure>, as the flow gate's are, is reported as
-# open and the results are written; any other miss, and every other failure, stops the run.
-set pending_keys {}
-if {[file readable $root_dir/signoff/pending]} {
-    set handle [open $root_dir/signoff/pending]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^(flow_\S+)} $line -> key]} { lappend pending_keys $key }
-    }
-    close $handle
-}
+# A slack miss that signoff/pending lists under flow_<folder>_<figure>, with a figure no better than the
+# measured one, is reported as open and the results are written, as the flow gate's are; any other miss, and
+# every other failure, stops the run.
+set rows [pending_rows $root_dir/signoff/pending]
 foreach {name value} $slack_misses {
-    set key flow_[file tail $eco_dir]_$name
-    if {$key in $pending_keys} {
-        puts "eco1: open $name $value ps (pending $key)"
+    lassign [slack_verdict $rows flow_[file tail $eco_dir]_$name $value] verdict reason
+    if {$verdict eq "open"} {
+        puts "eco1: open $name $reason"
     } else {
-        lappend failures "[lindex [split $name _] 0] misses at $name: $value ps, not in signoff/pending as $key"
+        lappend failures "[lindex [split $name _] 0] misses at $name: $reason"
     }
 }
 if {[llength $failures]} {

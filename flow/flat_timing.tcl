@@ -6,6 +6,7 @@ set ::env(DESIGN)    meq_slice
 set ::env(BUILD_DIR) build/meq_slice
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/memory_paths.tcl
+source $flow_dir/pending.tcl
 
 if {![info exists ::env(CORNER)] || $::env(CORNER) ni {SS FF}} {
     error "flat timing: CORNER must be SS or FF, one corner a session"
@@ -312,7 +313,12 @@ foreach mode $modes {
         dict set figures ${name}_tns_$scene [format_ps $total]
         note [format "%-6s WNS %8.1f ps  TNS %10.1f ps" $name $worst $total]
         if {$worst < 0 && ($name eq "hold" || $corner eq "SS")} {
-            lappend slack_misses "$name WNS $scene is [format_ps $worst] ps"
+            set endpoints {}
+            foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 -group_path_count 100000 \
+                             -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                if {[get_property $end slack] < 0} { lappend endpoints [get_full_name [get_property $end endpoint]] }
+            }
+            lappend slack_misses [list $name $mode [format_ps $worst] [lsort -unique $endpoints]]
         }
         set excerpt($name) [path_excerpt $scene $side $worst]
     }
@@ -492,24 +498,19 @@ foreach file [array names stamp] {
     }
 }
 
-# A slack miss of a top that signoff/pending lists as flat_timing_<folder> is reported as open, as the
-# flow gate's are; every other failure stands.
-set pending_key flat_timing_[file tail [file dirname $top_netlist]]
-set pending_keys {}
-if {[file readable $root_dir/signoff/pending]} {
-    set handle [open $root_dir/signoff/pending]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^(\S+)} $line -> key]} { lappend pending_keys $key }
-    }
-    close $handle
-}
+# A setup miss is open where signoff/pending lists it with its kind, mode, corner, endpoints and a figure no
+# better than the measured one, as the flow gate's are; every hold miss and every other failure stands.
+set folder [file tail [file dirname $top_netlist]]
+set rows [pending_rows $root_dir/signoff/pending]
 set open_misses {}
 foreach miss $slack_misses {
-    if {$pending_key in $pending_keys} {
-        lappend open_misses $miss
-        note "OPEN  $miss (pending $pending_key)"
+    lassign $miss name mode worst endpoints
+    lassign [flat_verdict $rows $folder $name $mode $corner $worst $endpoints] verdict reason
+    if {$verdict eq "open"} {
+        lappend open_misses $reason
+        note "OPEN  $reason"
     } else {
-        fail "$miss, not in signoff/pending as $pending_key"
+        fail $reason
     }
 }
 
@@ -527,7 +528,7 @@ if {[llength $failures]} {
     foreach failure $failures { puts $handle "  $failure" }
 } elseif {[llength $open_misses]} {
     puts $handle "Result: OPEN"
-    foreach miss $open_misses { puts $handle "  $miss (pending $pending_key)" }
+    foreach miss $open_misses { puts $handle "  $miss" }
 } else {
     puts $handle "Result: PASS"
 }
@@ -537,7 +538,7 @@ if {[llength $failures]} {
     error "flat timing at $corner failed: [join $failures {; }]"
 }
 if {[llength $open_misses]} {
-    puts "flat timing at $corner open, [llength $open_misses] slack misses listed as $pending_key: $metrics_file"
+    puts "flat timing at $corner open, [llength $open_misses] slack misses listed in signoff/pending: $metrics_file"
 } else {
     puts "flat timing at $corner passed: $metrics_file"
 }
