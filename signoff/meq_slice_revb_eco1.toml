@@ -38,7 +38,7 @@ to_ns   = "stream_end_ns"
 start  = "build/meq_slice_revb/6_final.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["spare_08_sdfhx1_0", "spare_21_sdfhx1_0", "spare_30_sdfhx1_0", "spare_38_sdfhx1_0"]
+except = ["spare_08_sdfhx1_0", "spare_20_sdfhx1_0", "spare_30_sdfhx1_0", "spare_39_sdfhx1_0"]
 reason = "the change's four spare flops, clocked from leaves of the existing tree"
 
 # ============================================================================
