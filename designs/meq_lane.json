@@ -66,7 +66,6 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_transfer",
-      "+test=reset_request",
       "+test=seq_wait",
       "+test=races",
       "+test=counters"

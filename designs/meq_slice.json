@@ -78,7 +78,6 @@
       "+test=reset_core",
       "+test=reset_port",
       "+test=reset_transfer",
-      "+test=reset_request",
       "+test=seq_wait",
       "+test=races",
       "+test=counters"

@@ -78,7 +78,6 @@
       "+test=reset_core +cases=build/eco1/src/tests/cases",
       "+test=reset_port +cases=build/eco1/src/tests/cases",
       "+test=reset_transfer +cases=build/eco1/src/tests/cases",
-      "+test=reset_request +cases=build/eco1/src/tests/cases",
       "+test=seq_wait +cases=build/eco1/src/tests/cases",
       "+test=races +cases=build/eco1/src/tests/cases",
       "+test=counters +cases=build/eco1/src/tests/cases"

@@ -878,6 +878,7 @@ def case_reset_transfer():
         case.op(OP_XFER_RESET, mm.ADDR_MU, new, k=k, sel=sel, hold=hold, allowed=[old, 0x4444], model=False)
         case.idle(2)
         case.sync()
+    request_reset_trials(case)
     case.idle(4)
     case.sync()
     for cycle in range(section, case.now):
@@ -1076,16 +1077,11 @@ def read_back(addr, value=None):
     return registers.read(addr)
 
 
-def case_reset_request():
-    case = Case('reset_request', 23)
+def request_reset_trials(case):
+    """Requests raised inside a reset that cuts a write, and reads held through one (interface, 5.4)."""
     mu_reset = read_back(mm.ADDR_MU)
     written = read_back(mm.ADDR_MU, RAISE_WRITE)
     identity = read_back(mm.ADDR_ID)
-    case.start()
-    case.write(mm.ADDR_MU, 0x1357)
-    case.sync()
-    section = case.now
-    case.idle(30)
 
     # a read raised inside the resets that cut a write, up for 1 to 8 edges after them or until rp_ack
     number = 0
@@ -1111,29 +1107,11 @@ def case_reset_request():
                 op['edges_up'] = up
                 case.idle(2)
                 case.sync()
-    case.idle(4)
-    case.sync()
-    for cycle in range(section, case.now):
-        case.nocheck[cycle] = True
-    case.model_resets.append((section + 1, section + 18))
-
-    # the port and the core work after the trials
-    configure(case, ctrl=0, eq_cfg=eq_cfg_word(5, 1, 7, 30), mu=0x4321)
-    for addr in range(8):
-        case.read(addr)
-    case.sync()
-    case.beats(random_beats(case, 300, -8, 8), markers=(0,))
-    case.idle(20)
-    case.sync()
-    case.read(mm.ADDR_FRAMES)
-    case.sync()
-    return case.finish()
 
 
 CASES = [
     case_workload, case_registers, case_offsets, case_commit_phase, case_markers, case_corr_lags,
-    case_reset_core, case_reset_port, case_reset_transfer, case_reset_request, case_seq_wait, case_races,
-    case_counters,
+    case_reset_core, case_reset_port, case_reset_transfer, case_seq_wait, case_races, case_counters,
 ]
 
 
