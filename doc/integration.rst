@@ -240,5 +240,7 @@ SLVT GDS supplies. The grade's timing views and constraints are those of the
 After reset the slice passes samples through zero taps, so it outputs zeros. Load
 the training sequence into the sequence memory (0x100 to 0x1FF), set EQ_CFG and MU,
 then set ``train_en`` and ``lms_en`` in CTRL. The first training block after that
-loads the matched-filter taps, and the pilot loop tracks from there. BLOCKS, DROPS,
+loads the matched-filter taps, and the pilot loop tracks from there. While
+``train_en`` is 1 every block that is captured in full reloads the taps when it is
+committed, so clear it after the first commit to let the loop track. BLOCKS, DROPS,
 COMMITS and FRAMES show the progress of training.

@@ -58,7 +58,8 @@ cycles. While ``eq_valid`` is 0, ``eq_data`` holds the last valid output beat an
 beat.
 
 ``eq_frame`` is 1 on the output beat of input valid beat floor(D/4) of each frame
-(Specification, section 2.4).
+(Specification, section 2.4). A frame of fewer than floor(D/4) + 1 valid beats has
+no ``eq_frame`` beat.
 
 2.2 Transmit bus
 ----------------
@@ -75,14 +76,16 @@ reset.
 
 The register port is a four-phase request and acknowledge on ``rp_clk``. The master
 raises ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` valid, and holds
-them until it sees ``rp_ack`` high. The slice performs the access and raises
+them for as long as ``rp_req`` is high. The slice performs the access and raises
 ``rp_ack``, with ``rp_rdata`` valid for a read. The master then lowers ``rp_req``,
 and the slice lowers ``rp_ack``. A new request may be raised once ``rp_ack`` is low.
 ``rp_rdata`` changes only when ``rp_ack`` rises and holds until the next rise. For a
-write it becomes 0.
+write it becomes 0, and a reset also sets it to 0 (section 5).
 
-An access takes a few ``rp_clk`` cycles. A sequence memory access can wait up to
-about 300 ``clk`` cycles while a correlation pass runs. There is no time-out.
+``rp_ack`` rises at most 5 ``rp_clk`` edges after the first edge that samples
+``rp_req`` high, or 6 where that edge is the first after the fall of ``rp_ack``. A
+sequence memory access can wait up to about 300 ``clk`` cycles more while a
+correlation pass runs. There is no time-out.
 
 3.2 Address map
 ---------------
@@ -135,7 +138,8 @@ ignored on writes. Unlisted addresses in 0x000-0x0FF read 0.
                       11:8   4         mu_2
                       15:12  4         mu_3
    0x004   BLOCKS     15:0   0         training blocks captured (passes started)
-   0x005   DROPS      15:0   0         markers refused while the memories were busy
+   0x005   DROPS      15:0   0         markers refused while the memories were busy,
+                                       counted only with ``train_en`` at 1
    0x006   COMMITS    15:0   0         tap commits
    0x007   FRAMES     15:0   0         frame markers seen
    ======= ========== ====== ========= =================================================
@@ -144,9 +148,10 @@ ID bits 15:8 are the metal revision. Each bit is driven through kept tie cells o
 both polarities, so that a change to the metal layers alone can set any value; the
 base layers read 0, and each metal-only revision states its value.
 
-The four counters saturate at 0xFFFF. A write of any value to a counter sets it to
-0. An event in the same cycle as that write is counted after it, so the counter
-then reads 1.
+Each counter counts its event within 8 ``clk`` cycles of its beat or of the
+commit. The four counters saturate at 0xFFFF. A write of any value to a counter
+sets it to 0. An event in the same cycle as that write is counted after it, so the
+counter then reads 1.
 
 4.2 lag_offset
 --------------
@@ -160,11 +165,14 @@ value. The reset value is (N - 1) mod 2, which gives D = floor(N/2).
 -------------------------
 
 EQ_CFG and CTRL are static configuration: they are written before traffic or
-between frames. A change reaches the lanes and the correlator within 4 ``clk``
-cycles of the register write. Outputs, pilots and correlations of a frame that is
-in flight during a change of EQ_CFG are not specified. ``train_en`` is read at each
-frame marker, so a block whose marker was taken with ``train_en`` at 1 completes and
-is committed. ``lms_en`` is read when a pilot's update is written.
+between frames. A change of EQ_CFG, CTRL or MU is in force in the lanes and the
+correlator before ``rp_ack`` rises. A frame is in flight from its marker until the
+last of these that it has: its last output beat has left the slice, its last pilot
+update is written and its block is committed. Outputs, pilots and correlations of a
+frame that is in flight during a change of EQ_CFG are not specified. ``train_en``
+is read at each frame marker, so a block whose marker was taken with ``train_en``
+at 1 completes and is committed. ``lms_en`` is read when a pilot's update is
+written.
 
 A MU write may arrive at any time. Each update uses either the old or the new step
 size of its lane as a whole; which one depends on the timing of the write, and is
@@ -177,11 +185,12 @@ free.
 -----------
 
 ``rst_n`` and ``rp_rst_n`` are asserted asynchronously and released asynchronously;
-the slice synchronizes both. Both clocks must run during a reset. ``rst_n`` must be
-low for at least 16 ``clk`` cycles and at least 3 ``rp_clk`` cycles, so that the
-core reset crosses into the register port's domain. ``rp_rst_n`` must be low for at
-least 3 ``rp_clk`` cycles. The same lengths hold when both are low together, in
-any overlap.
+the slice synchronizes both. Both clocks must run during a reset. ``rp_clk`` may
+stop while ``rp_req`` and ``rp_ack`` are low and neither reset is active. ``rst_n``
+must be low for at least 16 ``clk`` cycles and at least 3 ``rp_clk`` cycles, so
+that the core reset crosses into the register port's domain. ``rp_rst_n`` must be
+low for at least 3 ``rp_clk`` cycles. The same lengths hold when both are low
+together, in any overlap.
 
 5.2 Core reset
 --------------
@@ -192,19 +201,24 @@ history (0), the correlator (idle, accumulators free), the frame tracking (no fr
 until the next marker), and the pipelines (``eq_valid``, ``eq_frame`` and
 ``eq_data`` 0). The memories keep their contents, so the training sequence
 survives a core reset. The transmit bus is not reset. The register port's
-handshake is cleared on both sides (section 5.4).
+handshake is cleared on both sides (section 5.4), and ``rp_rdata`` is set to 0.
 
-No beat is taken while the core is in reset. Let E0 be the first rising edge of
-``clk`` at which ``rst_n`` is sampled high. The first beat taken is the one
-sampled at edge E0 + 4, and every level leaves reset on that edge, so a marker on
-that beat starts a frame in every partition.
+A core reset acts at the fourth ``clk`` edge after the first that samples ``rst_n``
+low. Output beats leave as usual until that edge, so a beat taken in the three
+cycles before that first low sample or later never leaves the slice. No beat is
+taken while the core is in reset. Let E0 be the first rising edge of ``clk`` at
+which ``rst_n`` is sampled high. The first beat taken is the one sampled at edge
+E0 + 4, and every level leaves reset on that edge, so a marker on that beat starts
+a frame in every partition.
 
 5.3 Register port reset
 -----------------------
 
 A reset of ``rp_rst_n`` alone clears the register port's handshake on both sides,
 ``rp_ack`` and ``rp_rdata`` (0). Traffic, taps, registers and counters are not
-affected. An access that the core side had already begun completes there, so a
+affected. An access has begun when ``rp_clk`` sampled its request high before
+``rp_rst_n`` fell, unless an earlier access cut by a port reset is still completing
+there. An access that the core side had already begun completes there, so a
 write that was waiting for the sequence memory is performed. Its result is
 discarded, and the core side takes no new request until it has completed.
 
@@ -215,10 +229,11 @@ No request is taken while either reset, or its synchronized copy in the register
 port's domain, is active. Because both resets pass through synchronizers, an
 acknowledge already under way can still rise in the first 3 ``rp_clk`` cycles of
 ``rp_rst_n`` or the first 4 of ``rst_n``, but only while its request is still up.
-From then until the resets end ``rp_ack`` is 0. An access
-interrupted by a reset is lost. A request that is high when the resets end, raised
-before or during them or in the first cycle after them, is then taken as a new
-request.
+From then until the port leaves reset, ``rp_ack`` and ``rp_rdata`` are 0. The port
+leaves reset at the third ``rp_clk`` edge after ``rp_rst_n`` rises, and by the
+fourth after ``rst_n`` rises. An access interrupted by a reset is lost. A request
+that is high when the port leaves reset, raised before or during the resets or in
+the first cycle after them, is then taken as a new request at the next edge.
 
 6. Where requests meet
 ======================
@@ -244,8 +259,8 @@ The outcomes where requests meet on one register or resource are listed below.
    one cycle
    frame marker during capture    the partial block is discarded and capture restarts at
                                   address 0 with the new block (Specification, 3.4)
-   frame marker while the         the marker is not captured and DROPS counts it
-   memories are busy (pass)
+   frame marker while the         the marker is not captured, and DROPS counts it only
+   memories are busy (pass)       with ``train_en`` at 1
    frame marker while the pass    the marker is captured as a new block
    drains or the taps load
    commit against updates in      every update of a pilot whose product stage read the old
