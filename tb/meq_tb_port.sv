@@ -617,9 +617,12 @@ module meq_tb_port #(
     release_check(sel[0]);
     repeat (edges_up() - 1) tick();
 
-    // Fields free while rp_req is low
+    // Fields free while rp_req is low. They change half a cycle after rp_req falls, as a master's
+    // outputs change after its clock edge; changed at that edge, they would race the port's gated
+    // word register in a simulation of the netlist without delays.
     request_tag = 0;
     rp_req   <= 1'b0;
+    @(negedge rp_clk);
     rp_write <= 1'b1;
     rp_addr  <= addr;
     rp_wdata <= wdata;
