@@ -82,19 +82,19 @@ meq_slice,bench_stream_start_ns,9340.42
 meq_slice,bench_stream_valid_beats,3818
 meq_slice,bench_symbols_per_cycle,4
 meq_slice,bench_training_latency_cycles,562
-meq_slice,cell_area_um2,2163.31
+meq_slice,cell_area_um2,2308.07
 meq_slice,core_area_um2,70963
 meq_slice,die_area_um2,72243.2
 meq_slice,excepted_endpoints,324
 meq_slice,exceptions,8
-meq_slice,hold_slack_ns,0.012941
+meq_slice,hold_slack_ns,0.01787
 meq_slice,max_delays_ns,0.709
 meq_slice,period_ns,0.709
-meq_slice,power_mw,157.284
-meq_slice,setup_slack_ns,0.016792
-meq_slice,synth_cells,4262
-meq_slice,timed_endpoints,10870
-meq_slice,wire_length_um,284379
+meq_slice,power_mw,158.625
+meq_slice,setup_slack_ns,0.019184
+meq_slice,synth_cells,4310
+meq_slice,timed_endpoints,10874
+meq_slice,wire_length_um,283614
 meq_slice_1500,bench_pilot_latency_cycles,14
 meq_slice_1500,bench_stream_cycles,3818
 meq_slice_1500,bench_stream_end_ns,11879.1
@@ -102,19 +102,19 @@ meq_slice_1500,bench_stream_start_ns,9336.33
 meq_slice_1500,bench_stream_valid_beats,3818
 meq_slice_1500,bench_symbols_per_cycle,4
 meq_slice_1500,bench_training_latency_cycles,562
-meq_slice_1500,cell_area_um2,2108.75
+meq_slice_1500,cell_area_um2,2198.27
 meq_slice_1500,core_area_um2,70963
 meq_slice_1500,die_area_um2,72243.2
 meq_slice_1500,excepted_endpoints,324
 meq_slice_1500,exceptions,8
-meq_slice_1500,hold_slack_ns,0.014948
+meq_slice_1500,hold_slack_ns,0.016965
 meq_slice_1500,max_delays_ns,0.666
 meq_slice_1500,period_ns,0.666
-meq_slice_1500,power_mw,159.059
-meq_slice_1500,setup_slack_ns,0.013028
-meq_slice_1500,synth_cells,4255
-meq_slice_1500,timed_endpoints,10870
-meq_slice_1500,wire_length_um,277455
+meq_slice_1500,power_mw,159.523
+meq_slice_1500,setup_slack_ns,0.016489
+meq_slice_1500,synth_cells,4260
+meq_slice_1500,timed_endpoints,10874
+meq_slice_1500,wire_length_um,284241
 meq_slice_eco1,bench_pilot_latency_cycles,14
 meq_slice_eco1,bench_stream_cycles,3818
 meq_slice_eco1,bench_stream_end_ns,12051.2
@@ -122,19 +122,19 @@ meq_slice_eco1,bench_stream_start_ns,9340.42
 meq_slice_eco1,bench_stream_valid_beats,3818
 meq_slice_eco1,bench_symbols_per_cycle,4
 meq_slice_eco1,bench_training_latency_cycles,562
-meq_slice_eco1,cell_area_um2,2163.31
+meq_slice_eco1,cell_area_um2,2308.07
 meq_slice_eco1,core_area_um2,70963
 meq_slice_eco1,die_area_um2,72243.2
 meq_slice_eco1,excepted_endpoints,324
 meq_slice_eco1,exceptions,8
-meq_slice_eco1,hold_slack_ns,0.012941
+meq_slice_eco1,hold_slack_ns,0.01787
 meq_slice_eco1,max_delays_ns,0.709
 meq_slice_eco1,period_ns,0.709
-meq_slice_eco1,power_mw,157.309
-meq_slice_eco1,setup_slack_ns,0.011466
-meq_slice_eco1,synth_cells,4276
-meq_slice_eco1,timed_endpoints,10894
-meq_slice_eco1,wire_length_um,286581
+meq_slice_eco1,power_mw,158.655
+meq_slice_eco1,setup_slack_ns,0.01291
+meq_slice_eco1,synth_cells,4293
+meq_slice_eco1,timed_endpoints,10898
+meq_slice_eco1,wire_length_um,285811
 meq_slice_revb,bench_pilot_latency_cycles,14
 meq_slice_revb,bench_stream_cycles,3818
 meq_slice_revb,bench_stream_end_ns,12051.2
@@ -142,19 +142,19 @@ meq_slice_revb,bench_stream_start_ns,9340.42
 meq_slice_revb,bench_stream_valid_beats,3818
 meq_slice_revb,bench_symbols_per_cycle,4
 meq_slice_revb,bench_training_latency_cycles,562
-meq_slice_revb,cell_area_um2,2163.39
+meq_slice_revb,cell_area_um2,2308.03
 meq_slice_revb,core_area_um2,70963
 meq_slice_revb,die_area_um2,72243.2
 meq_slice_revb,excepted_endpoints,324
 meq_slice_revb,exceptions,8
-meq_slice_revb,hold_slack_ns,0.012938
+meq_slice_revb,hold_slack_ns,0.01787
 meq_slice_revb,max_delays_ns,0.709
 meq_slice_revb,period_ns,0.709
-meq_slice_revb,power_mw,157.422
-meq_slice_revb,setup_slack_ns,0.02463
-meq_slice_revb,synth_cells,4262
-meq_slice_revb,timed_endpoints,10870
-meq_slice_revb,wire_length_um,288761
+meq_slice_revb,power_mw,158.753
+meq_slice_revb,setup_slack_ns,0.026264
+meq_slice_revb,synth_cells,4310
+meq_slice_revb,timed_endpoints,10874
+meq_slice_revb,wire_length_um,288567
 meq_slice_revb_eco1,bench_pilot_latency_cycles,14
 meq_slice_revb_eco1,bench_stream_cycles,3818
 meq_slice_revb_eco1,bench_stream_end_ns,12051.2
@@ -162,16 +162,16 @@ meq_slice_revb_eco1,bench_stream_start_ns,9340.42
 meq_slice_revb_eco1,bench_stream_valid_beats,3818
 meq_slice_revb_eco1,bench_symbols_per_cycle,4
 meq_slice_revb_eco1,bench_training_latency_cycles,562
-meq_slice_revb_eco1,cell_area_um2,2163.39
+meq_slice_revb_eco1,cell_area_um2,2308.03
 meq_slice_revb_eco1,core_area_um2,70963
 meq_slice_revb_eco1,die_area_um2,72243.2
 meq_slice_revb_eco1,excepted_endpoints,324
 meq_slice_revb_eco1,exceptions,8
-meq_slice_revb_eco1,hold_slack_ns,0.012938
+meq_slice_revb_eco1,hold_slack_ns,0.01787
 meq_slice_revb_eco1,max_delays_ns,0.709
 meq_slice_revb_eco1,period_ns,0.709
-meq_slice_revb_eco1,power_mw,157.446
-meq_slice_revb_eco1,setup_slack_ns,0.011334
-meq_slice_revb_eco1,synth_cells,4276
-meq_slice_revb_eco1,timed_endpoints,10894
-meq_slice_revb_eco1,wire_length_um,290961
+meq_slice_revb_eco1,power_mw,158.784
+meq_slice_revb_eco1,setup_slack_ns,0.012869
+meq_slice_revb_eco1,synth_cells,4293
+meq_slice_revb_eco1,timed_endpoints,10898
+meq_slice_revb_eco1,wire_length_um,290763
