@@ -96,6 +96,11 @@ content of its inputs changes.
                                 takes it
    ``make flat-timing``         setup and hold through all levels at SS and FF;
                                 ``flat-timing-revb`` for revision B
+   ``make check-pending``       the rules by which ``signoff/pending`` exempts a
+                                miss, on set inputs and on every row: a row's
+                                figure is the most that its check takes, and
+                                flat timing exempts only a listed setup miss
+                                at the listed endpoints
    ``make check-targets``       targets of the final layouts; ``-revb`` and
                                 ``-eco1`` too
    ``make check-floorplan``     floorplan and scan targets of the placed levels

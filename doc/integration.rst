@@ -138,14 +138,14 @@ Specification, section 11), at the typical corner (0.7 V, 25 C), partitions
 included. They are listed below for one slice and for the 24 slices of a
 receiver. The memories have typical-only views, so the figures are estimates.
 
-.. table:: Supply current and power in operation (runs W10)
+.. table:: Supply current and power in operation (runs W11)
 
    ================= ============= ============== ============= ===============
    Grade             Power a       Current a      Power, 24     Current a rail,
                      slice         rail a slice   slices        24 slices
    ================= ============= ============== ============= ===============
-   base, 709 ps      157.28 mW     224.7 mA       3.77 W        5.39 A
-   1.5 GHz, 666 ps   159.06 mW     227.2 mA       3.82 W        5.45 A
+   base, 709 ps      158.62 mW     226.6 mA       3.81 W        5.44 A
+   1.5 GHz, 666 ps   159.52 mW     227.9 mA       3.83 W        5.47 A
    ================= ============= ============== ============= ===============
 
 The current a rail is the power over 0.7 V, and ``VSS`` returns what ``VDD``
@@ -157,8 +157,8 @@ The static IR-drop limit is 3% of the supply, shared as 1.0% for each partition
 and 2.0% for the top, with 4 mW assumed for each SRAM (Karri-MEQ Specification,
 section 6). Sign-off measures each level over the sustained section, with the
 supply held ideal on the level's own supply pins (M9 for the top, M6 for a
-partition). Runs W10 measured 0.45% in the lane, 0.94% in the correlator and
-1.05% in the top at the base grade, and 0.51%, 0.88% and 1.10% at the
+partition). Runs W11 measured 0.45% in the lane, 0.94% in the correlator and
+1.08% in the top at the base grade, and 0.51%, 0.88% and 1.10% at the
 1.5 GHz grade. The 3% thus begins at the M9 straps, and any drop in the chip's
 grid above them comes on top of it.
 

@@ -807,7 +807,7 @@ on the sustained section is to be set by a later release.
 10.3 Measured shares
 --------------------
 
-The sign-off runs W10 give the SLVT shares and leakage below. Power and IR drop
+The sign-off runs W11 give the SLVT shares and leakage below. Power and IR drop
 are given in section 11.2.
 
 .. table:: Leakage and SLVT share by grade
@@ -819,8 +819,8 @@ are given in section 11.2.
    meq_lane   1.5 GHz 0.069          11.35%
    meq_corr   base    0.546          0%
    meq_corr   1.5 GHz 0.553          1.42%
-   meq_slice  base    0.013 own      0%
-   meq_slice  1.5 GHz 0.015 own      0.26%
+   meq_slice  base    0.016 own      0%
+   meq_slice  1.5 GHz 0.015 own      0.18%
    ========== ======= ============== ============
 
 Every level stays well under its planned SLVT share, so nearly all of the 32%
@@ -864,7 +864,7 @@ leave the datapath's unchanged.
 11.2 Power and IR drop
 ----------------------
 
-The sign-off runs W10 give the figures below for both grades on the sustained
+The sign-off runs W11 give the figures below for both grades on the sustained
 section. A top's power holds its partitions', each counted with its own run's
 power. The memories have typical-only views, so the correlator's and the top's
 figures are estimates.
@@ -879,8 +879,8 @@ figures are estimates.
    meq_lane   1.5 GHz 25.64      2.22       0.069      0.50%        0.51%
    meq_corr   base    33.47      2.15       0.546      0.61%        0.94%
    meq_corr   1.5 GHz 35.39      2.28       0.553      0.59%        0.88%
-   meq_slice  base    157.28     1.88       0.013      0.91%        1.05%
-   meq_slice  1.5 GHz 159.06     1.98       0.015      0.92%        1.10%
+   meq_slice  base    158.62     1.87       0.016      1.08%        1.05%
+   meq_slice  1.5 GHz 159.52     1.81       0.015      1.06%        1.10%
    ========== ======= ========== ========== ========== ============ ============
 
 The limit is 1.0% in a partition and 2.0% at the top (section 6). The

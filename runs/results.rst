@@ -268,7 +268,46 @@ timing and target checks on them.
    Sign-off                  SIGNOFF PASS       PASS at all six runs          PASS at all three             W10
    ========================= ================== ============================= ============================= ========
 
-5. Open items and weaknesses
+5. Release 1.6: the register port across resets
+===============================================
+
+The register port took a request from a copy of ``rp_req`` one ``rp_clk``
+cycle old and raised ``rp_ack`` on the core side's acknowledge alone, so a
+request raised inside a reset took the cut access's acknowledge, and a request
+kept up through a reset and then lowered could be answered with the old result
+or performed from the free fields (``register_port.rst``). The mended port
+takes a request only while ``rp_req`` is high at the edge and one cycle
+before, and answers it only while it has stayed up. The bench's reset_transfer
+run drives both cases at every reset kind and offset. Both tops were laid out
+again at both grades (V1), revision B and ECO 1 made again (E13, G18), and the
+partitions stand as in release 1.5. The pending rows now exempt only their own
+figure, and flat timing only a listed setup miss at listed endpoints.
+
+.. table:: Release 1.6: targets and measured results
+
+   ========================= ================== ============================= ============================= ========
+   Target                    Specification      Base grade                    1.5 GHz grade                 Run
+   ========================= ================== ============================= ============================= ========
+   Setup WNS, SS             709 / 666 ps       lane +9.2, corr +17.2, top    lane +8.7, corr +13.2, top    W11
+                                                +19.2; revision B +26.3, ECO  +16.5
+                                                1 +12.9 and +12.9
+   Hold WNS, FF              8 ps uncertainty   lane +11.1, corr +8.9, top    lane +9.0, corr +13.4, top    W11
+                                                +17.9; revision B and ECO 1   +17.0
+                                                +17.9
+   Flat timing, SS / FF      TNS 0              +6.4 / +8.6 ps at every base  +6.5 / +9.0 ps                X11
+                                                top
+   Static IR drop            1% a partition, 2% lane 0.45%, corr 0.94%, top   lane 0.51%, corr 0.88%, top   W11
+                             top                1.08%                         1.10%
+   Power of the slice (TT)   none set           158.62 mW; revision B 158.75, 159.52 mW                     W11
+                                                ECO 1 158.65 and 158.78
+   ECO 1 masks               the fewest         13 (M1 to M7, V1 to V6) on    --                            G18
+                                                both tops, as before
+   Global-route overflow     flow gate, none    top 4 / 0                     top 19 / 27                   V1
+                             new
+   Sign-off                  SIGNOFF PASS       PASS at all six runs          PASS at all three             W11
+   ========================= ================== ============================= ============================= ========
+
+6. Open items and weaknesses
 ============================
 
 The 1.5 GHz grade has no power goal. Its 59.6 mW goal was set on the whole-run
@@ -284,22 +323,18 @@ still held release 1.0's ``runs/signoff.csv`` (``signoff_levels.rst``, section
 ninth, ECO 1 on the base top, was stopped by a kill meant for another
 process and was run again alone (``signoff_levels.rst``, section 10).
 
-``signoff/pending`` holds fourteen rows, all items of the project's own checks.
-Ten are flow-gate items. The route stage's global route is not steady
-against a change of a level's inputs, and its edges are all one or two tracks
-over the reserve with free tracks left and a clean detailed route. At release
-1.5 both correlators have new edges, so the rule of no new global-route
-overflow is not kept there: the base correlator's route stage leaves 1, the
-grade's global-route stage 3 and its route stage 2. The base top leaves 2 and
-4 (17 and 25 at release 1.4), the grade's top 20 and 17. The global-route
-stages of the grade's lane (-0.6 ps), the base top (-33.9 ps) and the grade's
-top (-13.7 ps) miss setup with ideal clocks on register-port and partition
-paths, which their tree and route stages close. The other four rows are
-ECO 1's: its own check by the router's extraction misses setup by 3.1 ps on the
-base top and 2.5 ps on revision B's, on the base's paths into
-``u_corr/sq_addr``, which the change's address taps slow, and flat timing of the
-two ECO 1 tops misses by 4.7 and 4.3 ps there. Sign-off's timing of both ECO 1 tops
-passes.
+``signoff/pending`` holds nine rows, all items of the project's own checks, all
+of the flow gate. The route stage's global route is not steady against a change
+of a level's inputs, and its edges are all one to three tracks over the reserve
+with free tracks left and a clean detailed route. The rule of no new
+global-route overflow is not kept: the base correlator's route stage leaves 1
+edge, the grade's correlator 3 and 2, the base top 4 at its global-route stage,
+and the grade's top 19 and 27. The global-route stages of the grade's lane
+(-0.6 ps), the base top (-6.9 ps) and the grade's top (-2.6 ps) miss setup with
+ideal clocks on register-port and partition paths, which their tree and route
+stages close. ECO 1's own check and flat timing pass on both ECO 1 tops since
+release 1.6. A row's figure is the most that the gate takes: a worse figure
+fails.
 
 Weaknesses that the runs show and that stay:
 
@@ -310,7 +345,7 @@ Weaknesses that the runs show and that stay:
   the enable muxes, so they are on no scan chain.
 - The top's spares near the register block were too few for the nearest
   choice; ECO 1 takes some from 30 to 40 um away, with two repeaters. The top's
-  spare share is 3.4% (section 1).
+  spare share is 3.5% (504 spares and 42 ties among 15,430 cells, run V1).
 - ECO 1's bench exercises a training commit on held lanes, ``lms_hold``
   changed within a frame, register-port resets with the holds set, a hold
   write among back-to-back updates, a CTRL write within a frame that changes
@@ -325,14 +360,11 @@ Weaknesses that the runs show and that stay:
   sign-off's; the top's repair keeps 8 ps of setup and 18 ps of hold in hand
   for it, margins measured, not derived. The hand-off SPEF is the router's, one
   RC corner for all three.
-- Flat hold at FF is +1.2 ps at the base top and revision B, on the transmit
-  bus's input hold (``txb_in`` to ``u_transmit.stage``), against +12.9 ps in
-  sign-off's timing of the top with the partitions' views; flat timing counts
-  port budgets from the mean arrival of all registers (X10). Flat setup at SS of
-  ECO 1's base top misses by 4.7 ps (above).
-- Revision B's ECO repairs hold only to what its start has (run E12), so the
-  start's 12.9 ps at FF on a scan hop stands under the route stage's 18 ps
-  margin.
+- Flat hold at FF is +8.6 ps at every base top and +9.0 ps at the grade's
+  (X11), against the 8 ps of uncertainty that it includes; flat timing counts
+  port budgets from the mean arrival of all registers.
+- Revision B's ECO repairs hold only to what its start has (run E12), which
+  the new start meets with its +17.9 ps at FF (E13).
 - Power and IR drop rest on the workload's sustained section, whose short
   frames put 40% of the clocks in training blocks. Longer frames lower the
   correlator's activity. The top's drop analysis feeds a partition's current
@@ -351,9 +383,36 @@ Weaknesses that the runs show and that stay:
 - The lane's and the correlator's rtl checks rest part of their compare
   points on 20,000 random cycles (about 1,560 of 10,317 and 1,160 of 15,740).
 - Mutants that survive are listed with their reasons in ``runs/mutants.rst``.
+- The bench drives the register port at ``rp_clk``'s rising edge without a
+  delay. In sign-off's gate-level runs, which have none either, a field that
+  changes at the edge where the port takes a request races the port's gated
+  word register, so the held-read trials change their free fields half a cycle
+  after ``rp_req`` falls (``register_port.rst``).
+- The timing figures that the interface gives for the register port and the
+  resets (the acknowledge within 5 or 6 ``rp_clk`` edges, the counters within
+  8 ``clk`` cycles, a configuration in force before ``rp_ack``, the edges at
+  which each reset acts and ends) were measured by directed simulations of the
+  RTL outside the bench, which does not check those bounds.
 - The partitions' port budgets are still read at load in their own flow,
   without wires; their sign-off runs pass.
 - Revision B's and ECO 1's views keep the cell name ``meq_slice``.
+
+What was run for release 1.6: the bench's new trials on the port before and
+after the mend, in the simulator and in sign-off's bench and gate-level runs;
+the flow of both tops at both grades from synthesis (V1), with the partitions
+rebuilt and equal to release 1.5's by hash; revision B's ECO (E13) and ECO 1
+on both tops (G18); the nine whole sign-off runs W11 with ``--record``, after
+a first attempt whose lane run failed the design check on a thirteenth bench
+run and whose top failed its gate-level runs (``register_port.rst``); the
+pending-row checks on set inputs and on the committed rows; the target checks
+K11, flat timing X11, the flow gate, the floorplan check, the equivalence
+proofs of every level, of revision B and of ECO 1, the scan shift and reset X
+simulations, revision B's ECO checks with their bad inputs, the frozen list,
+the configurations against their generators, the spare reports, and ECO 1's
+bench on both RTLs, its ten mutants and both routed netlists, all in the
+repository's build; and directed simulations of the interface's timing figures
+outside the bench. Not run: the release bars on release 1.6, and the old flat
+timing script on invented misses.
 
 What was run for release 1.5: the memories' pin ranges on release 1.4's
 correlators at both grades and three corners, and the derates from the kit's

@@ -119,6 +119,8 @@ N3    corr      route  9.0   0         19.0   0         9.7   1        0    46,5
 N3    corr_1500 route  9.6   0         8.6    0         13.6  2        0    45,346  61.5
 N3    top       route  11.0  0         -33.9  -312.7    12.9  4        0    15,225  80.8
 N3    top_1500  route  15.0  0         -13.7  -51.8     18.1  17       0    14,678  80.7
+V1    top       route  10.6  0         -6.9   -6.9      18.0  0        0    15,430  81.0
+V1    top_1500  route  8.6   0         -2.6   -2.6      18.1  27       0    15,902  80.8
 ===== ========= ====== ===== ========= ====== ========= ===== ======== ==== ======= =====
 
 For runs B1 to B10 the WNS and TNS are those at the stage named, at SS in
@@ -263,3 +265,6 @@ The runs that decided something have a record of their own:
   its sign-off W7.
 - ``memory_timing.rst``: runs U1, N1 to N3, W10 and X10, the memories' timing
   at SS and FF.
+- ``register_port.rst``: runs V1, E13, G18, X11, K11 and W11, the register
+  port's requests across resets, the tops rebuilt on its mend, and the pending
+  rows held to their figures.

@@ -623,3 +623,40 @@ and the ECOs changed with the memory scaling (``memory_timing.rst``).
 The test command on a clean clone of commit 4ff1d36 (release 1.5 and two
 documents) with an empty home folder passed 45 of 45 steps with exit 0, from
 00:10 to 00:46 UTC, beside R8.
+
+16. Whole runs W11 on the mended register port
+==============================================
+
+Runs W11 are ``signoff run signoff/NAME.toml -j 8 --record`` for all nine
+configurations, one at a time, in the repository's build, on the layouts of
+run V1 and the ECOs made from them (``register_port.rst``). Two attempts
+before them were stopped. In the first, the lane run failed the design check,
+since the bench then had thirteen runs (at most twelve). In the second, after
+the new trials had joined ``reset_transfer``, the lane and the correlator
+passed and the top failed the gate-level runs of ``reset_transfer`` on a race
+in the bench, which was then mended. The third ran from 14:16 to 16:41 UTC on
+commit 2cb58dc. The verdicts were::
+
+    meq_lane: SIGNOFF PASS meq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    meq_corr: SIGNOFF PASS meq_corr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    meq_slice: SIGNOFF PASS meq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    meq_slice_revb: SIGNOFF PASS meq_slice_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+    meq_slice_eco1: SIGNOFF PASS meq_slice_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    meq_slice_revb_eco1: SIGNOFF PASS meq_slice_revb_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    meq_lane_1500: SIGNOFF PASS meq_lane_1500: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    meq_corr_1500: SIGNOFF PASS meq_corr_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    meq_slice_1500: SIGNOFF PASS meq_slice_1500: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures went into ``runs/signoff.csv`` (commit 3f2b4bb, the release
+commit of release 1.6). The partitions' final DEFs equal W10's; the tops' and
+the ECOs' are::
+
+    32e62da2  meq_slice
+    6e6f1416  meq_slice_revb
+    8d76243a  meq_slice_eco1
+    f6bcd2d4  meq_slice_revb_eco1
+    323cb74f  meq_slice_1500
+
+The project's own checks then passed in the repository's build on the same
+layouts. The release bars were not run on release 1.6.
+
