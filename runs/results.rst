@@ -333,7 +333,7 @@ and the grade's top 19 and 27. The global-route stages of the grade's lane
 (-0.6 ps), the base top (-6.9 ps) and the grade's top (-2.6 ps) miss setup with
 ideal clocks on register-port and partition paths, which their tree and route
 stages close. ECO 1's own check and flat timing pass on both ECO 1 tops since
-release 1.6. A row's figure is the most that the gate takes: a worse figure
+release 1.6. A row's figure is the worst that the gate takes: a worse figure
 fails.
 
 Weaknesses that the runs show and that stay:
