@@ -658,5 +658,8 @@ the ECOs' are::
     323cb74f  meq_slice_1500
 
 The project's own checks then passed in the repository's build on the same
-layouts. The release bars were not run on release 1.6.
+layouts. The release bars were not run on release 1.6. The test command on a
+clean clone of commit 4e95ac7 (release 1.6 and its records) with an empty home
+folder passed 46 of 46 steps with exit 0, from 16:44 to 17:26 UTC, and the
+nine final DEFs that it built equal W11's.
 
