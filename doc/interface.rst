@@ -83,8 +83,11 @@ and the slice lowers ``rp_ack``. A new request may be raised once ``rp_ack`` is 
 write it becomes 0, and a reset also sets it to 0 (section 5).
 
 ``rp_ack`` rises at most 5 ``rp_clk`` edges after the first edge that samples
-``rp_req`` high, or 6 where that edge is the first after the fall of ``rp_ack``. A
-sequence memory access can wait up to about 300 ``clk`` cycles more while a
+``rp_req`` high, or 6 where that edge is the first after the fall of ``rp_ack``.
+Where the previous request was lowered before its ``rp_ack`` rose (section 5.4),
+the slice first completes that access unanswered, and ``rp_ack`` rises at most 9
+edges after the first edge that samples the new request. A sequence memory access,
+or one lowered before it, can wait up to about 300 ``clk`` cycles more while a
 correlation pass runs. There is no time-out.
 
 3.2 Address map
@@ -216,11 +219,15 @@ a frame in every partition.
 
 A reset of ``rp_rst_n`` alone clears the register port's handshake on both sides,
 ``rp_ack`` and ``rp_rdata`` (0). Traffic, taps, registers and counters are not
-affected. An access has begun when ``rp_clk`` sampled its request high before
-``rp_rst_n`` fell, unless an earlier access cut by a port reset is still completing
-there. An access that the core side had already begun completes there, so a
-write that was waiting for the sequence memory is performed. Its result is
-discarded, and the core side takes no new request until it has completed.
+affected. An access has begun when the port took its request by the first
+``rp_clk`` edge after ``rp_rst_n`` fell, unless an earlier access cut by a port
+reset is still completing there. The port takes a request at the second edge in a
+row that samples it high, or at the third where the first of them is the first
+after the fall of ``rp_ack``, and behind a request lowered before its ``rp_ack``
+rose only once that access has completed (section 3.1). An access that the core
+side had already begun completes there, so a write that was waiting for the
+sequence memory is performed. Its result is discarded, and the core side takes no
+new request until it has completed.
 
 5.4 Accesses and resets
 -----------------------
