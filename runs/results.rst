@@ -389,10 +389,13 @@ Weaknesses that the runs show and that stay:
   word register, so the held-read trials change their free fields half a cycle
   after ``rp_req`` falls (``register_port.rst``).
 - The timing figures that the interface gives for the register port and the
-  resets (the acknowledge within 5 or 6 ``rp_clk`` edges, the counters within
+  resets (the acknowledge within 5, 6 or 9 ``rp_clk`` edges, the counters within
   8 ``clk`` cycles, a configuration in force before ``rp_ack``, the edges at
-  which each reset acts and ends) were measured by directed simulations of the
-  RTL outside the bench, which does not check those bounds.
+  which each reset acts and ends, when an access cut by a port reset has begun)
+  were measured by directed simulations of the RTL outside the bench, which
+  does not check those bounds. Run D1 (Register port figures around resets)
+  measured the acknowledge behind a request lowered before its ``rp_ack`` and
+  the take under a port reset.
 - The partitions' port budgets are still read at load in their own flow,
   without wires; their sign-off runs pass.
 - Revision B's and ECO 1's views keep the cell name ``meq_slice``.

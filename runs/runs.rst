@@ -268,3 +268,5 @@ The runs that decided something have a record of their own:
 - ``register_port.rst``: runs V1, E13, G18, X11, K11 and W11, the register
   port's requests across resets, the tops rebuilt on its mend, and the pending
   rows held to their figures.
+- ``register_port_figures.rst``: run D1, the register port's acknowledge behind
+  a lowered request and the take of a request cut by a port reset.
