@@ -100,6 +100,10 @@ the fall was lost when the master lowered it with ``rp_rst_n``.
 The ECO 1 patch was carried onto the new interface text. It applies without
 fuzz, and its section 5.3 reads the same as the base's before its own paragraph.
 
+The test command on a clean clone of commit ``de94e8f`` with an empty home
+folder passed 46 of 46 steps with exit 0, from 19:03 to 19:53 UTC on
+2026-12-26, and the nine final DEFs that it built equal W11's.
+
 4. Not checked
 ==============
 
